@@ -90,3 +90,9 @@ max = 10
 [[goal]]
 figure = "bench_max_flush_cycles"
 max = 1040
+
+# Outline from the 54% starting utilization at 1.4:1, fixed at RTL freeze
+# (2,148.48 um by 1,534.68 um is 3,297,229 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 3300000
