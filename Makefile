@@ -58,12 +58,13 @@ $(BUILD)/%.odb: $(BUILD)/%.stamp
 	@mkdir -p $(BUILD)/logs
 	$(OPENROAD) flow/$(word 2,$(subst _, ,$*)).tcl 2>&1 | tee $(BUILD)/logs/$*.log
 
-# Layout picture of the placed design
-picture: runs/6_place.png
+# Layout picture of the final design, coloured by unit
+PICTURE_DEF ?= $(BUILD)/final.def
 
-runs/6_place.png: $(BUILD)/6_place.odb scripts/layout_picture.py
-	klayout -b -r scripts/layout_picture.py -rd def_file=$(BUILD)/6_place.def -rd out_file=$@ -rd width=700 \
-	  -rd macros="$$(sed -n 's/^set \(way\|bank\)_master //p' flow/kit.tcl | tr '\n' ' ')"
+picture: runs/layout.png
+
+runs/layout.png: $(PICTURE_DEF) scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(PICTURE_DEF) --out $@ --width 700
 
 # Flow through placement with the checks that CI needs
 ci: place check
