@@ -28,7 +28,7 @@ check-clock-phase-bad:
 	tests/checks/expect_fail.sh '^FAIL rmii_a_ref_clk high phase of [0-9.]+ ns, shorter' -- \
 	  tests/checks/check_clock_phase.sh $(CHECKS_DIR)/clock_phase_bad tests/cases/clock_phase_dividers_on_rst_n.patch
 
-# Idle and full-load power on the final layout
+# Idle and full-load power on the final layout, with the clock network's share
 # Only the final layout with its extracted parasitics can pass. Give
 # POWER_LAYOUT=build/gabbro_mrp/6_place.odb (or 1_synth.v) for figures from an
 # earlier stage, which the check prints and then fails.
@@ -42,6 +42,8 @@ check-power:
 check-power-bad:
 	tests/checks/expect_fail.sh '^check-power: FAIL idle is [0-9.]+% of full load, above 15%' -- \
 	  tests/checks/check_power.py --reports tests/cases/power_over_limit
+	tests/checks/expect_fail.sh '^check-power: FAIL the idle report has no clock network power' -- \
+	  tests/checks/check_power.py --reports tests/cases/power_no_clock_network
 
 # Run every own check, then count the results
 checks:

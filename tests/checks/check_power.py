@@ -250,6 +250,9 @@ def read_report(path):
             report["window"] = (float(match.group(1)), float(match.group(2)))
         elif match := re.match(r"power clock (\S+) ([0-9.]+) ns$", line):
             report["clock"] = (match.group(1), float(match.group(2)))
+        elif match := re.match(r"power clock network ((?:\S+ \d+ ?)+)$", line):
+            words = match.group(1).split()
+            report["network"] = {kind: int(count) for kind, count in zip(words[::2], words[1::2])}
         elif match := re.match(r"saif\s+(\d+)$", line):
             report["annotated"] = int(match.group(1))
         elif match := re.match(r"unannotated\s+(\d+)$", line):
@@ -260,7 +263,7 @@ def read_report(path):
                 report["groups"][match.group(1)] = float(match.group(5))
             except ValueError:
                 fail(f"unreadable power line in {path}: {line}")
-    needed = ["run", "design", "wires", "corner", "window", "clock", "annotated", "unannotated"]
+    needed = ["run", "design", "wires", "corner", "window", "clock", "network", "annotated", "unannotated"]
     missing = [key for key in needed if key not in report]
     missing += [group for group in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
                 if group not in report["groups"]]
@@ -269,6 +272,8 @@ def read_report(path):
     groups = report["groups"]
     report["cells_mw"] = 1000 * (groups["Sequential"] + groups["Combinational"] + groups["Clock"] + groups["Pad"])
     report["macro_mw"] = 1000 * groups["Macro"]
+    report["clock_mw"] = 1000 * groups["Clock"]
+    report["clock_pct"] = 100 * report["clock_mw"] / report["cells_mw"] if report["cells_mw"] > 0 else 0.0
     if abs(report["cells_mw"] + report["macro_mw"] - 1000 * groups["Total"]) > 0.005 * 1000 * groups["Total"]:
         fail(f"the groups in {path} do not add up to the total")
     report["annotated_pct"] = 100 * report["annotated"] / max(1, report["annotated"] + report["unannotated"])
@@ -279,18 +284,25 @@ def judge(reports, final_layout):
     full = read_report(os.path.join(reports, "workload.rpt"))
     idle = read_report(os.path.join(reports, "idle.rpt"))
 
-    # Print both figures with where they came from
+    # Print both figures with their corner, window and source
     print()
-    print(f"{'run':10}{'window ns':>24}{'cycles':>10}{'cells mW':>11}{'SRAM mW':>10}{'annotated':>11}")
+    print(f"{'run':10}{'corner':16}{'window ns':>22}{'cycles':>9}{'cells mW':>10}{'clock mW':>10}{'share':>7}"
+          f"{'SRAM mW':>9}{'annotated':>11}")
     for report in (full, idle):
         from_ns, to_ns = report["window"]
-        print(f"{report['run']:10}{from_ns:>12.0f} {to_ns:>11.0f}{(to_ns - from_ns) / report['clock'][1]:>10.0f}"
-              f"{report['cells_mw']:>11.3f}{report['macro_mw']:>10.4f}{report['annotated_pct']:>10.1f}%")
+        print(f"{report['run']:10}{report['corner']:16}{from_ns:>10.0f} to {to_ns:<8.0f}"
+              f"{(to_ns - from_ns) / report['clock'][1]:>9.0f}{report['cells_mw']:>10.3f}{report['clock_mw']:>10.3f}"
+              f"{report['clock_pct']:>6.1f}%{report['macro_mw']:>9.4f}{report['annotated_pct']:>10.1f}%")
     for report in (full, idle):
         print(f"{report['run']}: {report['design']}, wires {report['wires']}, corner {report['corner']}, "
               f"clock {report['clock'][0]} at {report['clock'][1]:g} ns, activity {report['activity']}")
+    labels = {"gates": "clock gates", "muxes": "clock muxes", "no_output": "cells without output or power"}
+    network = ", ".join(f"{count} {labels.get(kind, kind)}" for kind, count in full["network"].items() if count)
+    print(f"clock group of report_power: {network}")
     ratio = 100 * idle["cells_mw"] / full["cells_mw"] if full["cells_mw"] > 0 else float("inf")
     print(f"idle / full load, standard cells: {ratio:.1f}% (limit {LIMIT_PCT:g}%)")
+    print(f"clock network share of standard-cell power: idle {idle['clock_pct']:.1f}%, "
+          f"full load {full['clock_pct']:.1f}%")
     print()
 
     faults = []
@@ -300,6 +312,10 @@ def judge(reports, final_layout):
         if report["annotated_pct"] < MIN_ANNOTATED_PCT:
             faults.append(f"the {report['run']} trace annotates {report['annotated_pct']:.1f}% of pins, "
                           f"under {MIN_ANNOTATED_PCT:g}%")
+        drivers = sum(count for kind, count in report["network"].items() if kind != "no_output")
+        if report["clock_mw"] <= 0 or drivers == 0:
+            faults.append(f"the {report['run']} report has no clock network power ({report['clock_mw']:.3f} mW "
+                          f"from {drivers} clock cells), so the clocks were not traced through the netlist")
         if report["design"] != final_layout or not report["wires"].startswith("extracted"):
             faults.append(f"the {report['run']} figure comes from {report['design']} with wires {report['wires']}, "
                           f"not from {final_layout} with extracted parasitics")
@@ -307,7 +323,8 @@ def judge(reports, final_layout):
         say(f"FAIL {fault}")
     if faults:
         sys.exit(1)
-    say(f"PASS, idle at {ratio:.1f}% of full load after {time.time() - started:.0f} s")
+    say(f"PASS, idle at {ratio:.1f}% of full load, clock network {idle['clock_pct']:.1f}% of idle and "
+        f"{full['clock_pct']:.1f}% of full load, after {time.time() - started:.0f} s")
 
 
 def main():
