@@ -58,14 +58,6 @@ $(BUILD)/%.odb: $(BUILD)/%.stamp
 	@mkdir -p $(BUILD)/logs
 	$(OPENROAD) flow/$(word 2,$(subst _, ,$*)).tcl 2>&1 | tee $(BUILD)/logs/$*.log
 
-# Layout picture of the final design, coloured by unit
-PICTURE_DEF ?= $(BUILD)/final.def
-
-picture: runs/layout.png
-
-runs/layout.png: $(PICTURE_DEF) scripts/layout_picture.py
-	$(PYTHON_EXE) scripts/layout_picture.py --def $(PICTURE_DEF) --out $@ --width 700
-
 # Flow through placement with the checks that CI needs
 ci: place check
 

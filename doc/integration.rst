@@ -1,21 +1,24 @@
 Gabbro-MRP integration notes
 ============================
 
-Gabbro-MRP is delivered as one hard block, ``gabbro_mrp``, placed once in the chip.
-It uses Metal1 to TopMetal1 and leaves TopMetal2 to you.
-Its ports and their behaviour are given in *Gabbro-MRP interface*, and its sizes, clocks and
-budgets in *Gabbro-MRP plan*.
+Gabbro-MRP is delivered as one hard block, ``gabbro_mrp``, which is placed once in the chip.
+It is 2148.48 um wide and 1534.68 um high (``make floorplan``), and it uses Metal1 to
+TopMetal1.
+TopMetal2 is left to the chip.
+The ports and their behaviour are given in *Gabbro-MRP interface*, and the block's clocks,
+budgets and floorplan in *Gabbro-MRP plan*.
 
-Every size on this page is derived from the estimated standard-cell area and will be confirmed
-by the first synthesis and placement.
-Nothing of the hand-off has been produced yet.
+Placement and pins
+------------------
 
-Outline and pins
-----------------
+Place the block with ring port A towards its pad bank on the west and ring port B towards
+the east.
+The host MII, APB, clock, reset and scan pins are on the north edge, between the two
+database SRAMs in the north corners, and the south edge has no pins.
+Signal pins are on Metal3 at the west and east edges and on Metal4 at the north edge.
 
-The block is a rectangle of 2173.92 x 1552.80 um (estimate), 1.4 times as wide as it is tall.
-Its LEF obstructs Metal1 to TopMetal1 over the whole outline, apart from the pins.
-Keep your own wiring over the block on TopMetal2.
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, apart from the pins, so
+you can't route across the block below TopMetal2.
 
 .. list-table::
    :header-rows: 1
@@ -23,60 +26,150 @@ Keep your own wiring over the block on TopMetal2.
    * - Edge
      - Pins
      - Layer
-   * - North, centre
-     - ``clk_core``, ``por_n``, ``rst_n``, scan ports
+   * - North
+     - from west to east, host MII, scan ports, ``por_n``, ``rst_n`` and ``clk_core``, then
+       APB with ``pclk``, ``presetn`` and ``irq``
      - Metal4
-   * - North, west of centre
-     - host MII
-     - Metal4
-   * - North, east of centre
-     - APB, ``pclk``, ``presetn``, ``irq``
-     - Metal4
-   * - West, mid height
-     - ring port A
+   * - West, at mid height
+     - ring port A (RMII) and ``rmii_a_ref_clk``
      - Metal3
-   * - East, mid height
-     - ring port B
+   * - East, at mid height
+     - ring port B (RMII) and ``rmii_b_ref_clk``
      - Metal3
    * - South
      - none
      -
 
-The north pins lie within the 545 um of the north centre, between the two database corners.
-Place the block with port A towards its pad bank on the west and port B towards the east.
+The tables below are written from the final layout by ``make pin-table``.
+
+.. include:: integration_pins.rst
 
 Supply
 ------
 
-``VDD`` and ``VSS`` are pins on TopMetal1.
-They are vertical straps, 6 um wide, with one strap of each net in every 75.6 um, running the
-full height of the block.
-Feed them with your TopMetal2 straps, which run east to west across the block, and put
-TopVia2 at every crossing of a strap of the same net.
+``VDD`` and ``VSS`` are the TopMetal1 straps of the supply table above.
+They are vertical, 6 um wide, and alternate, with one strap of each net every 75.6 um.
+Feed them from your own TopMetal2 straps, which run east to west across the block, and put
+TopVia2 at every crossing of two straps of the same net.
 
-The block's drop analysis assumes a VDD and a VSS strap on TopMetal2 in every 100 um, 50 um
-apart, and feeds the grid only where those straps cross the TopMetal1 pins.
-With a coarser pitch the block's figure no longer holds.
-Where your straps are wider than 5 um and run side by side for more than 50 um, keep them
-5 um apart (the kit's TM2.bR).
+The block's drop analysis assumes one ``VDD`` and one ``VSS`` strap on TopMetal2 every
+100 um, 50 um apart, with ``VDD`` at 25 um and ``VSS`` at 75 um above the block's south edge
+in each 100 um.
+It feeds the grid only at those crossings, 420 for each net (``scripts/power_sources.py``,
+which writes ``signoff/power_sources.toml`` from the final layout).
+With a coarser pitch, or with straps missing over the block, the block's drop figure no
+longer holds.
 
 The static IR-drop limit of 3% on each rail covers the chip and the block together, because
 their drops add.
-The block takes 2% (24 mV at 1.2 V), from its TopMetal1 pins to its cells.
-You must hold your drop at the crossings to 1% (12 mV) on each rail.
+*Gabbro-MRP plan* ("Grid") gives the block 2% (24 mV at 1.2 V) from its TopMetal1 pins to
+its cells, and the chip 1% (12 mV) up to the crossings.
 
-The block's TopMetal1 straps cover about 16% of the layer.
-The density rules of TopMetal1 and TopMetal2 (at least 25% each) are met by your fill.
+.. list-table::
+   :header-rows: 1
+
+   * - Drop
+     - Budget
+     - Measured
+     - Run
+   * - Block, TopMetal1 pins to cells, each rail
+     - 2% (24 mV)
+     - 0.074% (0.89 mV), about 2.5% of the 3% limit
+     - first whole sign-off run (``signoff run signoff/gabbro_mrp.toml --record``)
+   * - Chip, up to the crossings
+     - 1% (12 mV)
+     - not the block's to measure
+     -
+
+What the chip must keep
+-----------------------
+
+TopMetal2 belongs to the chip, and the block draws nothing on it (``make check-topmetal2``).
+Your straps over the block must keep the kit's rule TM2.bR: TopMetal2 lines run side by
+side for more than 50 um must be at least 5 um apart when either of them is wider than
+5 um.
+At the 50 um offset between ``VDD`` and ``VSS`` above, this holds for straps up to 45 um
+wide.
+
+The block's straps cover about 16% of TopMetal1 (two 6 um straps in every 75.6 um).
+The kit's global density rules (TM1.c and TM2.c, at least 25% on each layer) are met by the
+chip's fill over the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - What the chip provides
+   * - Input drive
+     - at least ``sg13g2_buf_4`` on every input
+   * - Output load
+     - at most 20 fF, and at most 50 fF on each RMII output with its pad
+   * - ``clk_core``
+     - 100 MHz at the pin, running while ``por_n`` is low
+   * - ``por_n``
+     - low only while the PHYs and the CPU's MAC are also held in reset
+   * - Supply
+     - TopMetal2 straps of ``VDD`` and ``VSS`` every 100 um across the block, TopVia2 at
+       each crossing, and at most 1% drop at the crossings
+   * - Fill
+     - TopMetal1 and TopMetal2 fill over the block
 
 Clocks
 ------
 
-``clk_core`` (100 MHz) enters at the centre of the north edge.
-The block's insertion target of 2.7 ns counts from that pin, so balance your tree to the pin.
-``pclk`` (40 MHz) is asynchronous to ``clk_core``.
+``clk_core`` (100 MHz) enters at the centre of the north edge, and ``pclk`` (40 MHz) a
+little to the east of it.
+``pclk`` is asynchronous to ``clk_core``.
+The block divides ``clk_core`` by 2 (``clk_rmii``) and by 4 (``clk_mii``) inside, so your
+tree is balanced to the ``clk_core`` pin, and ``pclk`` needs no balancing against it.
+
+The insertion delays below are the latest and earliest arrivals at the register clock pins,
+measured from each clock's port in the ``func`` mode.
+The targets are 2.7 ns for ``clk_core`` and 3.0 ns for the divided clocks
+(*Gabbro-MRP plan*, "Clocks").
+
+.. list-table:: Insertion delay in ns, ``make check-clocks`` on the final layout (build/checks/layout/clocks.txt)
+   :header-rows: 1
+
+   * - Clock, from port
+     - Sinks
+     - Slow (1.08 V, 125 C)
+     - Typical (1.2 V, 25 C)
+     - Fast (1.32 V, -40 C)
+   * - ``clk_core``, from ``clk_core``
+     - 5,890 registers
+     - 2.355 to 3.744
+     - 1.497 to 2.479
+     - 1.014 to 1.736
+   * - ``clk_core``, from ``clk_core``
+     - 12 SRAM clock pins
+     - 2.121 to 2.350
+     - 1.386 to 1.490
+     - 0.950 to 1.016
+   * - ``clk_rmii``, from ``clk_core``
+     - 432 registers
+     - 3.236 to 3.636
+     - 1.982 to 2.229
+     - 1.265 to 1.452
+   * - ``clk_mii``, from ``clk_core``
+     - 222 registers
+     - 2.912 to 3.208
+     - 1.829 to 2.073
+     - 1.202 to 1.412
+   * - ``pclk``, from ``pclk``
+     - 89 registers
+     - 0.814 to 1.402
+     - 0.507 to 0.890
+     - 0.334 to 0.594
+
+Forwarded clocks
+~~~~~~~~~~~~~~~~
 
 The block forwards four clocks, divided from ``clk_core`` and aligned to it.
-They stop low while ``por_n`` is low and run through ``rst_n`` and ``presetn``.
+Each branches from the root of its domain before any clock gate, so its edge at the pin is
+the one that the MAC's registers see.
+They are never gated, keep running through ``rst_n`` and ``presetn``, and stop low while
+``por_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -86,103 +179,143 @@ They stop low while ``por_n`` is low and run through ``rst_n`` and ``presetn``.
      - Goes to
    * - ``rmii_a_ref_clk``
      - 50 MHz
-     - PHY of ring port A (REF_CLK)
+     - REF_CLK of the ring port A PHY
    * - ``rmii_b_ref_clk``
      - 50 MHz
-     - PHY of ring port B (REF_CLK)
+     - REF_CLK of the ring port B PHY
    * - ``mii_tx_clk``, ``mii_rx_clk``
      - 25 MHz
      - the CPU's MAC
 
-The data of each port is timed against its forwarded clock at the block pin, with the budgets
-in *Gabbro-MRP plan* ("Port budgets").
+The data of each port is timed against its forwarded clock at the block pin, with the
+budgets in *Gabbro-MRP plan* ("Port budgets").
 Your pad and board delays, clock and data together, must fit inside those budgets.
 
 Reset sequence
 --------------
 
-Bring the block up in this order.
+Each reset is asserted asynchronously and released through synchronizers inside the block.
+The minimum low times are those of *Gabbro-MRP interface* ("Resets").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - ``por_n``
+     - 16 ``clk_core`` cycles
+     - everything, the clock dividers included
+   * - ``rst_n``
+     - 16 ``clk_core`` cycles
+     - the core, both MAC domains and the database
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - the APB bridge
+
+Bring the block up in this order:
 
 #. Hold ``por_n`` low while the supply comes up, with the PHYs and the CPU's MAC held in
    reset too.
 #. Run ``clk_core`` for at least 16 cycles with ``por_n`` still low.
 #. Release ``por_n``, with ``rst_n`` high or released at the same time.
-   Both divided clocks start on one ``clk_core`` edge within 3 cycles.
+   Both divided clocks then start together on one ``clk_core`` edge.
 #. Release the PHYs and the CPU's MAC once the forwarded clocks run, as long after as their
    own data sheets ask.
 #. Release ``presetn`` at any time after at least 4 ``pclk`` cycles low.
 #. Wait for ``STATUS.READY``, at most 600 ``clk_core`` cycles after the release, and then
    configure the block.
 
-Later you can reset the switch alone with ``rst_n`` (at least 16 ``clk_core`` cycles).
+Later you can reset the switch alone with ``rst_n``.
 The forwarded clocks keep running, so the PHYs and the CPU's MAC need no reset with it.
 
 Scan
 ----
 
-The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, each about an eighth
-of the flip-flops (about 900, estimate).
+The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 826 or 827 cells
+each, with 25 lockup latches (``make stitch``, ``make check-scan``).
 Shift them on ``clk_core`` at 25 MHz with ``scan_mode`` = 1 and ``scan_en`` = 1.
-Every flip-flop, the pclk domain included, is then on ``clk_core``, every clock gate is open,
-and ``pclk`` is not used.
-In scan mode the resets come straight from ``rst_n`` and ``presetn``, so hold both and
+Every flip-flop, the pclk domain included, is then clocked by ``clk_core``, every clock gate
+is open, and ``pclk`` is not used.
+In scan mode the resets come straight from ``rst_n`` and ``presetn``, so hold them and
 ``por_n`` high while you shift.
+The shift budgets leave 16 ns of the 40 ns cycle outside the block for ``scan_in`` and
+``scan_en``, and 16 ns for ``scan_out`` (*Gabbro-MRP plan*, "Port budgets").
+
 In functional mode tie ``scan_mode`` and ``scan_en`` to 0.
+Only shift is a timed test mode, and the block has no constraints for a capture cycle.
 
-Only shift is a timed test mode.
-The block has no separate constraints for a capture cycle.
+Timing model and hand-off views
+-------------------------------
 
-Hand-off views
---------------
-
-The Makefile builds every view from the routed database.
+``make handoff`` builds the views from the routed database into ``build/gabbro_mrp/handoff``,
+and ``make handoff-commit`` copies the timing models and the abstract into ``views/``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Content
-     - State
-   * - GDS
-     - the routed layout, without TopMetal fill
-     - to follow
+   * - GDS and OpenROAD database
+     - the routed layout
    * - LEF
-     - outline, pins, the TopMetal1 supply pins and the obstructions
-     - to follow
+     - outline, pins, TopMetal1 supply pins and obstructions
    * - Liberty
-     - one file for each of the slow (1.08 V, 125 C), fast (1.32 V, -40 C) and typical
-       (1.2 V, 25 C) corners, each written in a session with that corner alone, from an SDC
-       without the clock port's driving cell
-     - to follow
+     - a timing model of the ``func`` mode for each of the slow, typical and fast corners
    * - Netlist
-     - Verilog of the routed design, with scan chains
-     - to follow
+     - Verilog of the routed design with its scan chains, with and without supply pins
    * - SPEF
-     - one file for each corner
-     - to follow
+     - parasitics of each corner
    * - SDC
-     - ``func`` and ``shift``
-     - to follow
+     - ``func`` and ``shift``, as read on the built tree
 
-What the chip provides
-----------------------
+Read the model of each corner with your own constraints and drive ``clk_core`` and ``pclk``
+from your tree.
+The model leaves out the driving cell of the clock ports, the block's port budgets and its
+on-chip variation derates, so your constraints must give the input drive, the loads and the
+derates of the chip.
+The forwarded clocks appear as arcs from the rising edge of ``clk_core``.
+The model covers the ``func`` mode only, so time scan shift with the netlist, the SPEF and
+the ``shift`` constraints.
+
+Power
+-----
+
+The figures below are standard-cell power at the typical corner with ``clk_core`` at 10 ns,
+from the bench's idle and workload runs on the netlist of the final layout with its
+extracted parasitics (``make check-power``).
+Idle has the links up, the ring closed and only test frames running, and full load is
+64-byte frames at line rate on all three ports.
+The clock network is OpenSTA's clock group: the clock tree's buffers and inverters, the root
+clock gates, the scan clock multiplexers and the switching of the clock nets.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Value
-   * - Input drive
-     - at least ``sg13g2_buf_4`` on every input
-   * - Output load
-     - at most 20 fF, and 50 fF on each RMII output with its pad
-   * - ``clk_core``
-     - 100 MHz at the pin, running while ``por_n`` is low
-   * - ``por_n``
-     - low only while the PHYs and the CPU's MAC are held in reset
-   * - Supply straps
-     - TopMetal2, VDD and VSS in every 100 um across the block
-   * - IR drop
-     - at most 1% on each rail at the strap crossings
-   * - Fill
-     - TopMetal1 and TopMetal2 density over the block
+   * - Run
+     - Window (ns)
+     - Standard cells (mW)
+     - Clock network (mW)
+     - Clock share
+     - SRAMs (mW)
+   * - Full load (``test=workload``)
+     - 81,855 to 1,634,175 (155,232 cycles)
+     - 31.09
+     - 18.96
+     - 61.0%
+     - 0.076
+   * - Idle (``test=idle``)
+     - 921,335 to 2,921,335 (200,000 cycles)
+     - 3.84
+     - 3.25
+     - 84.6%
+     - 0.004
+
+Idle is 12.3% of full load, against a limit of 15%.
+
+Open items
+----------
+
+The block is not signed off yet.
+The README, under "Status", lists the checks that are still open and the targets that are
+not met, with the run that measured each.
