@@ -2,6 +2,7 @@
 # Pin table of the final layout
 
 import collections
+import os
 import re
 import sys
 
@@ -60,6 +61,8 @@ def main():
     if len(sys.argv) != 3:
         fail("usage: pin_table.py FINAL.def OUT.rst")
     def_file, out_file = sys.argv[1:]
+    if not os.path.exists(def_file):
+        fail(f"no {def_file}")
     units, die, pins = read_pins(def_file)
     say(f"{len(pins)} pins read from {def_file}")
 
