@@ -85,9 +85,9 @@ What the chip must keep
 -----------------------
 
 TopMetal2 belongs to the chip, and the block draws nothing on it (``make check-topmetal2``).
-Your straps over the block must keep the kit's rule TM2.bR: TopMetal2 lines run side by
-side for more than 50 um must be at least 5 um apart when either of them is wider than
-5 um.
+Your straps over the block must keep the kit's rule TM2.bR, by which TopMetal2 lines that
+run side by side for more than 50 um must be at least 5 um apart when either of them is
+wider than 5 um.
 At the 50 um offset between ``VDD`` and ``VSS`` above, this holds for straps up to 45 um
 wide.
 
