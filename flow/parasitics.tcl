@@ -12,10 +12,10 @@ foreach scene [sta::scenes] {
 
   # Set resistance in kohm and capacitance in pF per micron
   set_layer_rc -corner $scene -layer Metal1 -resistance 0.0085458 -capacitance [expr {1e-10 * $scale}]
-  set_layer_rc -corner $scene -layer Metal2 -resistance 0.00046843 -capacitance [expr {0.00011335 * $scale}]
-  set_layer_rc -corner $scene -layer Metal3 -resistance 0.00052502 -capacitance [expr {0.00022278 * $scale}]
-  set_layer_rc -corner $scene -layer Metal4 -resistance 0.00040508 -capacitance [expr {0.00016152 * $scale}]
-  set_layer_rc -corner $scene -layer Metal5 -resistance 0.00062759 -capacitance [expr {0.00024733 * $scale}]
+  set_layer_rc -corner $scene -layer Metal2 -resistance 0.00046843 -capacitance [expr {0.00013675 * $scale}]
+  set_layer_rc -corner $scene -layer Metal3 -resistance 0.00052502 -capacitance [expr {0.00022316 * $scale}]
+  set_layer_rc -corner $scene -layer Metal4 -resistance 0.00040508 -capacitance [expr {0.00016181 * $scale}]
+  set_layer_rc -corner $scene -layer Metal5 -resistance 0.00062759 -capacitance [expr {0.00024794 * $scale}]
   set_wire_rc -corner $scene -signal -resistance 0.0013878 -capacitance [expr {0.00024236 * $scale}]
   set_wire_rc -corner $scene -clock -resistance 0.0014999 -capacitance [expr {0.00023338 * $scale}]
 
