@@ -485,14 +485,33 @@ foreach type {SIGNAL CLOCK} {
 }
 puts $report ""
 puts $report "Values written, fitted on the estimates' own lengths"
-puts $report [format "%-7s %8s %8s %8s %8s" Layer R_platf R_calib C_platf C_calib]
+set amounts [dict create]
+foreach unit [concat $routed_metals via wire] {
+  dict set amounts $unit 0.0
+}
+foreach name $names {
+  foreach unit $routed_metals length [dict get $estimated $name capacitance] {
+    dict set amounts $unit [expr {[dict get $amounts $unit] + $length}]
+  }
+  dict set amounts via [expr {[dict get $amounts via] + [lindex [dict get $estimated $name resistance] end]}]
+  dict set amounts wire [expr {[dict get $amounts wire] + [lindex [dict get $estimated $name wire] 0]}]
+}
+puts $report [format "%-7s %10s %8s %8s %8s %8s" Layer Estimated R_platf R_calib C_platf C_calib]
 foreach layer [concat $metals $cuts TopVia1 TopVia2 SIGNAL CLOCK] {
   set label [expr {$layer in {SIGNAL CLOCK} ? "[string tolower $layer]*" : $layer}]
-  puts $report [format "%-7s %8s %8s %8s %8s" $label {*}[ohm_ff [list [lindex [dict get $platform $layer] 0]]] \
+  set amount ""
+  if {$layer in $routed_metals} {
+    set amount [format %.0f [dict get $amounts $layer]]
+  } elseif {$layer eq "Via1"} {
+    set amount "[format %.0f [dict get $amounts via]]**"
+  } elseif {$layer eq "SIGNAL"} {
+    set amount "[format %.0f [dict get $amounts wire]]***"
+  }
+  puts $report [format "%-7s %10s %8s %8s %8s %8s" $label $amount {*}[ohm_ff [list [lindex [dict get $platform $layer] 0]]] \
     {*}[ohm_ff [list [lindex [dict get $values $layer] 0]]] {*}[ohm_ff [list [lindex [dict get $platform $layer] 1]]] \
     {*}[ohm_ff [list [lindex [dict get $values $layer] 1]]]]
 }
-puts $report "* placement estimate (set_wire_rc)"
+puts $report "* placement estimate (set_wire_rc)  ** all vias  *** all nets"
 puts $report ""
 puts $report "Global route estimate over extracted capacitance, summed over the nets in each range"
 puts $report [format "%-12s %6s %9s %9s" "Extracted" Nets Platform Calibrated]
