@@ -1,21 +1,18 @@
 # Gabbro-MRP functional mode for the timing model
 
 # Read on the built tree only, by the hand-off sessions. write_timing_model sets
-# its own arrivals and loads at the ports and drops the derates, so the port
-# budgets are left out here and the rest of the functional mode is kept.
+# its own arrivals at the ports and drops the derates, so the port budgets are
+# left out here and the rest of the functional mode is kept.
 set constraints_dir [file dirname [file normalize [info script]]]
 
-# Drop the driving cell of the clock ports
-# The model would count that cell's delay into every arc, and the top adds its own driver.
-rename set_driving_cell func_set_driving_cell
-proc set_driving_cell {args} {
-  set driven [list]
-  foreach port [lindex $args end] {
-    if {[get_full_name $port] ni {clk_core pclk}} {
-      lappend driven $port
-    }
-  }
-  uplevel 1 [list func_set_driving_cell {*}[lrange $args 0 end-1] $driven]
+# Leave the inputs undriven and the outputs unloaded
+# The model would count an input's driving cell into its arcs, the clock
+# port's into every arc, and the top adds its own drivers. Its output tables
+# are made for the load of the block's own wires, but from arrivals with the
+# external load.
+foreach command {set_driving_cell set_load} {
+  rename $command func_$command
+  proc $command {args} {}
 }
 
 # Give the divided clocks the clk_core port as a second source
@@ -38,9 +35,30 @@ foreach command {set_input_delay set_output_delay} {
   proc $command {args} {}
 }
 
+# Skip the bound on the reset wires and its hold exception
+# Both ignore the clock latency, which every arc of the model counts. The
+# model keeps recovery and removal arcs for the resets, and the top sets its own
+# bound on the wires to them.
+proc from_resets {arguments} {
+  set from [lsearch -exact $arguments -from]
+  expr {$from >= 0 && [lsort [lmap object [lindex $arguments $from+1] {get_name $object}]] eq {por_n presetn rst_n}}
+}
+rename set_max_delay func_set_max_delay
+proc set_max_delay {args} {
+  if {![from_resets $args]} {
+    uplevel 1 [list func_set_max_delay {*}$args]
+  }
+}
+rename set_false_path func_set_false_path
+proc set_false_path {args} {
+  if {![from_resets $args]} {
+    uplevel 1 [list func_set_false_path {*}$args]
+  }
+}
+
 source $constraints_dir/func.sdc
 
-foreach command {set_driving_cell create_generated_clock set_input_delay set_output_delay} {
+foreach command {set_driving_cell set_load create_generated_clock set_input_delay set_output_delay set_max_delay set_false_path} {
   rename $command {}
   rename func_$command $command
 }

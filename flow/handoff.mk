@@ -58,3 +58,35 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SPEF) $(HANDOFF_TIMING) constraints/ha
 handoff-commit: $(HANDOFF_MODELS) $(HANDOFF_DIR)/$(DESIGN).lef
 	@mkdir -p views
 	cp $^ views/
+
+# Timing model against the block at each corner
+# The block with its parasitics and the model in a wrapper are timed in
+# sessions of their own, and every difference over the tolerance fails.
+HANDOFF_TOLERANCE ?= 0.050
+HANDOFF_COMPARE_CORNERS ?= $(HANDOFF_CORNERS)
+HANDOFF_COMPARE_MODELS ?= $(HANDOFF_DIR)
+HANDOFF_COMPARE_DIR ?= $(HANDOFF_DIR)/compare
+
+.PHONY: handoff-compare handoff-compare-bad
+OWN_CHECKS += handoff-compare handoff-compare-bad
+
+handoff-compare: $(HANDOFF_MODELS) $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN)_func.sdc
+	@rm -rf $(HANDOFF_COMPARE_DIR) && mkdir -p $(HANDOFF_COMPARE_DIR)
+	@for corner in $(HANDOFF_COMPARE_CORNERS); do for side in block model; do echo $$side $$corner; done; done | \
+	  xargs -P 3 -L 1 sh -c 'echo "Session $$0 $$1 started"; \
+	    HANDOFF_SIDE=$$0 CHECK_CORNER=$$1 CHECK_OUT=$(HANDOFF_COMPARE_DIR)/$${0}_$$1.txt \
+	    CHECK_LAYOUT=$(HANDOFF_LAYOUT) CHECK_PARASITICS=extract CHECK_SPEF_DIR=$(HANDOFF_DIR)/spef \
+	    HANDOFF_MODEL=$(HANDOFF_COMPARE_MODELS)/$(DESIGN)_$$1.lib HANDOFF_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
+	    HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN).lef HANDOFF_SDC=$(HANDOFF_DIR)/$(DESIGN)_func.sdc \
+	    openroad -no_init -no_splash -exit flow/handoff_compare.tcl > $(HANDOFF_COMPARE_DIR)/$${0}_$$1.log 2>&1; \
+	    echo "Session $$0 $$1 ended with status $$?"; grep "^Session" $(HANDOFF_COMPARE_DIR)/$${0}_$$1.log' || true
+	@tclsh flow/handoff_compare.tcl $(HANDOFF_TOLERANCE) $(HANDOFF_COMPARE_DIR)/table.txt \
+	  $(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(HANDOFF_COMPARE_DIR)/block_$(corner).txt $(HANDOFF_COMPARE_DIR)/model_$(corner).txt)
+
+# Pass only when a model that asks 200 ps more setup at one port is caught
+handoff-compare-bad: $(HANDOFF_DIR)/$(DESIGN)_slow.lib
+	@mkdir -p $(HANDOFF_DIR)/bad_model
+	tclsh tests/cases/handoff_late_model.tcl $< $(HANDOFF_DIR)/bad_model/$(DESIGN)_slow.lib
+	tests/checks/expect_fail.sh '^FAIL slow ring port A setup clk_core at rmii_a_rxd\[0\]: model .* \+200 ps' -- \
+	  $(MAKE) --no-print-directory handoff-compare HANDOFF_COMPARE_CORNERS=slow \
+	  HANDOFF_COMPARE_MODELS=$(HANDOFF_DIR)/bad_model HANDOFF_COMPARE_DIR=$(HANDOFF_DIR)/bad_compare
