@@ -10,7 +10,7 @@ write_verilog -include_pwr_gnd $folder/${design}_powered.v
 write_abstract_lef -bloat_occupied_layers $folder/$design.lef.part
 set input [open $folder/$design.lef.part]
 set output [open $folder/$design.lef w]
-puts $output "# Written by make handoff from [file tail $::env(HANDOFF_LAYOUT)] (flow/handoff_layout.tcl)"
+puts $output "# Written by make handoff from [file tail $::env(HANDOFF_LAYOUT)] (flow/handoff_layout.tcl), and copied to views/ by make handoff-commit"
 fcopy $input $output
 close $input
 close $output

@@ -210,7 +210,7 @@ puts "Output tables of [dict size $outputs] ports taken from the block's arrival
 
 # Write the model with a first line that names its target
 set channel [open $output w]
-puts $channel "/* Written by make handoff from [file tail $layout], $corner corner, func mode (flow/handoff_timing.tcl) */"
+puts $channel "/* Written by make handoff from [file tail $layout], $corner corner, func mode (flow/handoff_timing.tcl), and copied to views/ by make handoff-commit */"
 puts -nonewline $channel $text
 close $channel
 file delete $output.part

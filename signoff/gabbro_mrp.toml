@@ -146,3 +146,12 @@ reason = "the capture registers clear with the core reset. The pclk side loads t
 workload = "test=workload"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
+
+# hand-off views, which make handoff builds and make handoff-commit copies to views/
+[[rebuilt]]
+committed = "views/gabbro_mrp_*.lib"
+built = "build/gabbro_mrp/handoff/gabbro_mrp_*.lib"
+
+[[rebuilt]]
+committed = "views/gabbro_mrp.lef"
+built = "build/gabbro_mrp/handoff/gabbro_mrp.lef"
