@@ -2,20 +2,6 @@
 
 set synchronous {clk_core clk_rmii clk_mii rmii_a_ref_clk rmii_b_ref_clk mii_tx_clk mii_rx_clk}
 
-# Pairs listed in every mode, each way, whether or not a path joins them
-set required_pairs {
-  clk_core clk_rmii
-  clk_core clk_mii
-  clk_core rmii_a_ref_clk
-  clk_core rmii_b_ref_clk
-  clk_core mii_tx_clk
-  clk_core mii_rx_clk
-  clk_rmii rmii_a_ref_clk
-  clk_rmii rmii_b_ref_clk
-  clk_mii mii_tx_clk
-  clk_mii mii_rx_clk
-}
-
 proc table_line {fields} {
   lassign $fields mode corner from to setup_count setup_slack setup_failing hold_count hold_slack hold_failing
   format "%-5s %-4s %-15s %-15s %6s %8s %5s %6s %8s %5s" \
@@ -38,7 +24,7 @@ if {[info commands ord::get_db] eq ""} {
   lassign $argv report excerpt
   set files [lrange $argv 2 end]
   set rows [list]
-  set paths [list]
+  set paths [dict create]
   set faults [list]
   set header [list]
   foreach file $files {
@@ -53,7 +39,10 @@ if {[info commands ord::get_db] eq ""} {
     foreach line $lines {
       switch -glob -- $line {
         "ROW *" { lappend rows [lrange $line 1 end] }
-        "PATH *" { lappend paths [string range $line 5 end] }
+        "PATH *" {
+          set words [split $line " "]
+          dict lappend paths "[lindex $words 3] [lindex $words 5]" [string range $line 5 end]
+        }
         "FAULT *" { lappend faults [string range $line 6 end] }
         "SOURCE *" { if {[string range $line 7 end] ni $header} { lappend header [string range $line 7 end] } }
       }
@@ -71,6 +60,7 @@ if {[info commands ord::get_db] eq ""} {
     puts $channel $line
   }
   puts $channel "Slack in ns, worst of each check between the clocks; Ends counts the endpoints, Fail those with negative slack."
+  puts $channel "A pair without a path reads no path, and one of whose clocks a mode lacks reads no clock."
   puts $channel ""
   puts $channel [table_head]
   dict for {pair pair_rows} $order {
@@ -79,9 +69,11 @@ if {[info commands ord::get_db] eq ""} {
     }
   }
   puts $channel ""
-  puts $channel "Worst path of each pair, mode and corner"
-  foreach line $paths {
-    puts $channel "  $line"
+  puts $channel "Worst path of each pair, mode and corner, from its start to its end"
+  dict for {pair pair_rows} $order {
+    foreach line [expr {[dict exists $paths $pair] ? [dict get $paths $pair] : {}}] {
+      puts $channel "  $line"
+    }
   }
   foreach fault $faults {
     puts $channel "FAIL $fault"
@@ -164,7 +156,7 @@ proc measure {from to delay} {
   set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
     -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
   if {[llength $ends] == 0} {
-    return [list 0 "-" 0 ""]
+    return [list 0 "no path" - "no path"]
   }
   set worst ""
   set failing 0
@@ -181,7 +173,7 @@ proc measure {from to delay} {
   list [llength $ends] [format %.3f [get_property $worst slack]] $failing $path
 }
 
-# Measure every pair
+# Measure every pair, each way, in every mode and corner
 puts "Paths between synchronous clocks"
 puts [table_head]
 set present [lmap clock [all_clocks] {get_name $clock}]
@@ -190,33 +182,21 @@ foreach from $synchronous {
     if {$from eq $to} {
       continue
     }
-    set required 0
-    foreach {first second} $required_pairs {
-      if {($first eq $from && $second eq $to) || ($first eq $to && $second eq $from)} {
-        set required 1
-      }
+    set absent [lmap clock [list $from $to] {expr {$clock in $present ? [continue] : $clock}}]
+    if {[llength $absent] > 0} {
+      set note "[join $absent { and }] not in $mode"
+      set fields [list $mode $corner $from $to - "no clock" - - "no clock" -]
+      set paths [list $note $note]
+    } else {
+      lassign [measure $from $to max] setup_count setup_slack setup_failing setup_path
+      lassign [measure $from $to min] hold_count hold_slack hold_failing hold_path
+      set fields [list $mode $corner $from $to $setup_count $setup_slack $setup_failing $hold_count $hold_slack $hold_failing]
+      set paths [list $setup_path $hold_path]
     }
-    if {$from ni $present || $to ni $present} {
-      if {$required} {
-        set fields [list $mode $corner $from $to - "not in $mode" "" - "" ""]
-        puts [table_line $fields]
-        puts $out [list ROW {*}$fields]
-      }
-      continue
-    }
-    lassign [measure $from $to max] setup_count setup_slack setup_failing setup_path
-    lassign [measure $from $to min] hold_count hold_slack hold_failing hold_path
-    if {$setup_count == 0 && $hold_count == 0 && !$required} {
-      continue
-    }
-    set fields [list $mode $corner $from $to $setup_count $setup_slack $setup_failing $hold_count $hold_slack $hold_failing]
     puts [table_line $fields]
     puts $out [list ROW {*}$fields]
-    if {$setup_path ne ""} {
-      puts $out "PATH $mode $corner $from to $to setup $setup_slack: $setup_path"
-    }
-    if {$hold_path ne ""} {
-      puts $out "PATH $mode $corner $from to $to hold $hold_slack: $hold_path"
+    foreach check {setup hold} slack [list [lindex $fields 5] [lindex $fields 8]] path $paths {
+      puts $out "PATH $mode $corner $from to $to $check [expr {[slack_number $slack] eq "" ? "" : "$slack: "}]$path"
     }
   }
 }
