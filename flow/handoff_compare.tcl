@@ -6,7 +6,7 @@ set groups {
   {"ring port B" {rmii_b_*}}
   {"host MII" {mii_*}}
   {APB {apb_* irq}}
-  {scan {scan_in* scan_out*}}
+  {scan {scan_in* scan_out* scan_en scan_mode}}
   {resets {rst_n por_n presetn}}
 }
 # Join the sessions into the table under tclsh
@@ -151,7 +151,7 @@ if {$side eq "block"} {
   close $channel
   read_verilog $wrapper
   link_design ${design}_wrapper
-  puts "Session model $corner: [llength $ports] ports of [file tail $::env(HANDOFF_MODEL)]"
+  puts "Session model $corner: [file tail $::env(HANDOFF_MODEL)] in a wrapper of [llength $ports] port declarations"
 
   # Take the port clocks of the functional mode
   set channel [open $::env(HANDOFF_SDC)]
