@@ -1455,6 +1455,10 @@ module gabbro_mrp_tb;
     f.er_from = 150;
     f.er_to = 151;
     send_q[PORT_H].push_back(f);
+    f = make_frame(PORT_A, station(PORT_H, 0), station(PORT_A, 0), 250);
+    f.er_from = 120;
+    f.er_to = 121;
+    send_q[PORT_A].push_back(f);
     quiesce();
 
     note("errors: runt, frame cut inside word 1, oversize");
