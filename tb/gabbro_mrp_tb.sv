@@ -1469,6 +1469,13 @@ module gabbro_mrp_tb;
     void'(send(PORT_H, station(PORT_B, 0), station(PORT_H, 0), 1600));
     void'(send(PORT_A, station(PORT_H, 0), station(PORT_A, 0), 1522, 1));
     quiesce();
+
+    // The word index of a bridge stops at 511. A host frame of 2,200 bytes
+    // would otherwise wrap it to word 36, past the runt limit and short of the
+    // stored length, and count as good.
+    note("errors: a host frame of 2,200 bytes, past the last word index");
+    void'(send(PORT_H, station(PORT_A, 0), station(PORT_H, 0), 2200));
+    quiesce();
     check_counters("errors bad frames");
     expect_free_cells("errors bad frames");
 
