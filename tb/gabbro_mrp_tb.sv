@@ -1028,6 +1028,8 @@ module gabbro_mrp_tb;
       fail($sformatf("STATUS.STATIC_FAIL is %0d, expected %0d", status[6], model.static_fail));
   endtask
 
+  localparam logic [47:0] STATIC_GROUP = 48'h0180C2000021;
+
   // learning, static entries, a full row and aging
   task automatic test_database();
     logic [47:0] row_address[6];
@@ -1048,6 +1050,17 @@ module gabbro_mrp_tb;
     void'(send(PORT_H, BROADCAST, station(PORT_A, 1), 64));
     quiesce();
     void'(send(PORT_B, station(PORT_A, 1), station(PORT_B, 0), 64));
+    quiesce();
+
+    // Only a static entry can hold a group address, so this is the one lookup
+    // whose row takes address bit 40 as a 1.
+    note("database: a static entry for a group address");
+    static_entry(STATIC_GROUP, 3'b010, 1'b1);
+    void'(send(PORT_A, STATIC_GROUP, station(PORT_A, 0), 64));
+    void'(send(PORT_H, STATIC_GROUP, station(PORT_H, 0), 64));
+    quiesce();
+    static_entry(STATIC_GROUP, 3'b010, 1'b0);
+    void'(send(PORT_A, STATIC_GROUP, station(PORT_A, 0), 64));
     quiesce();
 
     note("database: five addresses in one row");
