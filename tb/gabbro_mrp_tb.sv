@@ -832,11 +832,44 @@ module gabbro_mrp_tb;
           worst = decision;
       end
     $display("FIGURE decision_cycles %0d", worst);
+    lookup_turn(PORT_A);
+    lookup_turn(PORT_B);
     priority_behind_low(PORT_A, PORT_B, PORT_H, 1'b0);
     note("latency: MRP frames as a client, port B congested");
     reg_write(REG_CTRL, 32'h0000_0317);
     priority_behind_low(PORT_B, PORT_A, PORT_H, 1'b1);
     check_counters("latency");
+  endtask
+
+  // Lookups that meet are served round robin, starting after the last port
+  // served. A and B receive in step, so after a lone frame from one of them
+  // the other wins, and its frame leaves first.
+  task automatic lookup_turn(int last);
+    eth_frame first;
+    eth_frame second;
+    realtime first_launch;
+    realtime second_launch;
+    note($sformatf("latency: lookups from A and B meet after a lone frame from %s", port_name(last)));
+    void'(send(last, station(1 - last, 0), station(last, 0), 64));
+    quiesce();
+    first = send(1 - last, station(last, 0), station(1 - last, 0), 64);
+    second = send(last, station(1 - last, 0), station(last, 0), 64);
+    quiesce();
+    if (first.t_byte7 != second.t_byte7) begin
+      fail("latency: frames on A and B not received in step");
+      return;
+    end
+    if (!model.launch_of.exists(longint'(first.id) * 4 + last) ||
+        !model.launch_of.exists(longint'(second.id) * 4 + 1 - last)) begin
+      fail("latency: a frame of the meeting lookups was not sent");
+      return;
+    end
+    first_launch = model.launch_of[longint'(first.id) * 4 + last];
+    second_launch = model.launch_of[longint'(second.id) * 4 + 1 - last];
+    note($sformatf("latency: frame from %s left %0d cycles before the one from %s", port_name(1 - last),
+                   int'((second_launch - first_launch) / 1ns / period_ns), port_name(last)));
+    if (first_launch >= second_launch)
+      fail($sformatf("latency: %s served again ahead of %s", port_name(last), port_name(1 - last)));
   endtask
 
   // two ports fill the low queue of a third, then high-priority frames must leave next
