@@ -138,6 +138,9 @@ package switch_model_pkg;
     bit static_fail;
     bit ready;
 
+    // set while the bench lets MRP frames use up the reserve
+    bit reserve_may_run_out;
+
     // database, and the addresses whose entries may have aged out
     entry_t fdb[512][4];
     bit fading[logic [47:0]];
@@ -393,6 +396,8 @@ package switch_model_pkg;
           end
       end
       if (mrp) begin
+        if (reserve_may_run_out && total + 2 * FRAME_CELLS > CELLS)
+          return 1'b0;
         for (int p = 0; p < PORTS; p++)
           if (mask[p] && descriptors[p][1] > QUEUE_DEPTH - 2)
             return 1'b0;

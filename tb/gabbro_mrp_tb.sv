@@ -1574,6 +1574,68 @@ module gabbro_mrp_tb;
       fail("errors: no frame dropped with every port overloaded");
     check_counters("errors cells");
     expect_free_cells("errors cells");
+
+    fill_every_cell();
+  endtask
+
+  // Ordinary frames stop at 48 cells for each port and short of the MRP
+  // reserve, but MRP frames may take every free cell. A client forwards them
+  // between A and B, where they keep the high queues busy and hold the
+  // ordinary frames in the low queues. They arrive with the SFD alone and a
+  // one-byte gap, faster than A and B can send them on, so every cell fills.
+  task automatic fill_every_cell();
+    logic [31:0] status;
+    eth_frame f;
+    int lowest;
+    int guard;
+    int reads;
+    int empty;
+    note("errors: a client fills every cell, the MRP reserve included");
+    reg_write(REG_CTRL, 32'h0000_0317);
+    for (int i = 0; i < 10; i++) begin
+      void'(send(PORT_A, station(PORT_B, 0), station(PORT_A, 0), 1518));
+      void'(send(PORT_B, station(PORT_A, 0), station(PORT_B, 0), 1518));
+    end
+    for (int i = 0; i < 16; i++)
+      void'(send(PORT_H, station(i % 2 ? PORT_B : PORT_A, 0), station(PORT_H, 0), 1518));
+
+    // switch A and B to MRP frames once the low queues have filled
+    guard = 0;
+    do begin
+      read_status(status);
+      guard++;
+    end while (status[23:16] > 40 && guard < 10000);
+    note($sformatf("errors: %0d cells free, A and B send MRP frames", status[23:16]));
+    model.reserve_may_run_out = 1'b1;
+    send_q[PORT_A].clear();
+    send_q[PORT_B].clear();
+    for (int i = 0; i < 100; i++)
+      for (int p = 0; p < 2; p++) begin
+        f = make_mrp_test(p, PEER_MANAGER, p, 1, 0, i, 16'h8000);
+        f.preamble = 0;
+        f.gap = 1;
+        send_q[p].push_back(f);
+      end
+
+    // watch FREE_CELLS until the lines are quiet
+    lowest = 128;
+    reads = 0;
+    empty = 0;
+    while (!lines_idle()) begin
+      read_status(status);
+      reads++;
+      empty += status[23:16] == 0;
+      if (status[23:16] < lowest)
+        lowest = status[23:16];
+    end
+    quiesce();
+    model.reserve_may_run_out = 1'b0;
+    note($sformatf("errors: at least %0d cells stayed free, none in %0d of %0d reads", lowest, empty, reads));
+    if (lowest != 0)
+      fail($sformatf("errors: FREE_CELLS never reached 0, lowest %0d", lowest));
+    reg_write(REG_CTRL, 32'h0000_0307);
+    check_counters("errors every cell");
+    expect_free_cells("errors every cell");
   endtask
 
   // 2:1 overload of maximum-size frames with test frames running
