@@ -1879,7 +1879,12 @@ module gabbro_mrp_tb;
     logic [2:0] enables;
     logic [7:0] data;
     int guard;
-    note("resets: scan mode entered in mid-frame, then por_n and rst_n");
+    realtime when;
+    note("resets: scan mode entered in mid-frame with irq high, then por_n, presetn and rst_n");
+    reg_write(REG_IRQ_STATUS, 32'h1F);
+    reg_write(REG_IRQ_ENABLE, 32'h04);
+    reg_write(REG_FLUSH, 1);
+    wait_irq(irq_rises, 3000, when);
     void'(send(PORT_A, station(PORT_B, 0), station(PORT_A, 0), 1518));
     void'(send(PORT_B, station(PORT_H, 0), station(PORT_B, 0), 1518));
     void'(send(PORT_H, station(PORT_A, 0), station(PORT_H, 0), 1518));
@@ -1924,6 +1929,23 @@ module gabbro_mrp_tb;
         fail($sformatf("scan: forwarded clocks %04b with clk_core %0d", {rmii_a_ref_clk, rmii_b_ref_clk,
                        mii_tx_clk, mii_rx_clk}, clk_core));
     end
+
+    // presetn reaches the APB side straight from its pin
+    if (!irq)
+      fail("scan: irq fell on entering scan mode");
+    presetn = 1'b0;
+    #(1ns);
+    if (irq)
+      fail("scan: irq still high with presetn asserted");
+    repeat (2)
+      @(posedge clk_core);
+    #(1ns);
+    presetn = 1'b1;
+    repeat (3)
+      @(posedge clk_core);
+    #(1ns);
+    if (!irq)
+      fail("scan: irq not back 3 cycles after presetn");
 
     // rst_n acts at once
     rst_n = 1'b0;
