@@ -82,7 +82,7 @@
       "+test=errors",
       "+test=overload",
       "+test=resets",
-      "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=resets +seed=5 +each_reset +verilator+rand+reset+2 +verilator+seed+5",
       "+test=apb +seed=3 +verilator+rand+reset+1",
       "+test=random +seed=2"
     ]

@@ -521,6 +521,47 @@ module gabbro_mrp_tb;
     cut_window = 1'b0;
   endtask
 
+  // presetn for its minimum length, from 3 ns after a pclk edge
+  task automatic pulse_presetn();
+    #(3ns);
+    presetn = 1'b0;
+    #(1ns);
+    if (apb_pready || irq)
+      fail("resets: apb_pready or irq high with presetn asserted");
+    repeat (PRESET_PCLKS)
+      @(posedge pclk);
+    #(3ns);
+    presetn = 1'b1;
+  endtask
+
+  // From the random start each reset alone clears its own domain: presetn
+  // the APB side, rst_n the core and the MACs with the forwarded clocks
+  // running on, and then por_n the dividers.
+  task automatic power_on_each();
+    outputs_valid = 1'b0;
+    clock_check = 1'b0;
+    cut_window = 1'b1;
+    for (int p = 0; p < PORTS; p++)
+      line_stop[p] = 1'b1;
+
+    note("resets: presetn alone from the random start");
+    @(posedge pclk);
+    pulse_presetn();
+
+    note("resets: rst_n alone, the forwarded clocks running on");
+    for (int i = 0; i < 4; i++)
+      clock_edges[i] = 0;
+    clock_check = 1'b1;
+    core_reset(1'b0, 1'b0, RESET_CYCLES);
+    wait_ready();
+
+    note("resets: por_n alone");
+    core_reset(1'b1, 1'b0, RESET_CYCLES);
+    wait_ready();
+    end_cut_window();
+    note("each reset applied alone, database ready");
+  endtask
+
   task automatic power_on();
     // Run a few cycles with the resets high first, so that every reset
     // synchronizer sees a falling edge even from an all-zero start.
@@ -606,7 +647,10 @@ module gabbro_mrp_tb;
 
     if (test_name == "resets")
       random_start();
-    power_on();
+    if ($test$plusargs("each_reset"))
+      power_on_each();
+    else
+      power_on();
 
     case (test_name)
       "workload": test_workload();
@@ -1747,7 +1791,9 @@ module gabbro_mrp_tb;
     early = make_frame(PORT_A, station(PORT_B, 0), station(PORT_A, 0), 64);
     send_q[PORT_A].push_back(early);
     early.gap = 0;
+    u_apb.idle_cycles = 0;
     reg_read(REG_ID, data, 1);
+    u_apb.idle_cycles = 2;
     reg_read(REG_STATUS, data, -1);
     if (!last_err && data[0])
       fail($sformatf("%s: STATUS.READY already high right after the reset", which));
@@ -1777,10 +1823,6 @@ module gabbro_mrp_tb;
 
   task automatic test_resets();
     logic [47:0] pinned;
-    logic [31:0] data;
-    bit err;
-    bit lost;
-    int waits;
     watchdog_ns = now_ns() + 400000.0 * period_ns;
     learn_stations(1);
 
@@ -1791,32 +1833,7 @@ module gabbro_mrp_tb;
     after_core_reset("after rst_n");
     learn_stations(1);
 
-    note("resets: presetn alone in mid-traffic and mid-access");
-    reset_traffic(6);
-    cycles(500);
-    fork
-      u_apb.access(1'b1, REG_MAC_LO, 32'h1234_5678, data, err, waits, lost);
-      begin
-        @(posedge pclk);
-        @(posedge pclk);
-        #(3ns);
-        presetn = 1'b0;
-        repeat (PRESET_PCLKS) @(posedge pclk);
-        #(3ns);
-        presetn = 1'b1;
-      end
-    join
-    if (!lost)
-      note("resets: the access ended errors_before presetn");
-    u_apb.access(1'b0, REG_ID, 0, data, err, waits, lost);
-    if (lost || err || data != 32'h4D525001)
-      fail($sformatf("resets: first access after presetn read 0x%08x, pslverr %0d", data, err));
-    u_apb.access(1'b0, REG_MAC_LO, 0, data, err, waits, lost);
-    if (data != 32'h1234_5678 && data != 0)
-      fail($sformatf("resets: MAC_LO reads 0x%08x after a write cut by presetn", data));
-    model.mac[31:0] = data;
-    quiesce();
-    check_counters("after presetn");
+    preset_in_access();
 
     note("resets: por_n alone in mid-traffic");
     reset_traffic(6);
@@ -1846,8 +1863,10 @@ module gabbro_mrp_tb;
     void'(send(PORT_B, pinned, station(PORT_B, 0), 64));
     quiesce();
 
-    note("resets: rst_n in each cycle of a word transfer");
-    for (int phase = 0; phase < 8; phase++) begin
+    // Eight clk_core offsets cover both phases of clk_rmii and all four of
+    // clk_mii, at several word positions.
+    note("resets: rst_n in each cycle of a word transfer, then por_n in each phase of clk_mii");
+    for (int phase = 0; phase < 12; phase++) begin
       eth_frame f;
       f = send(PORT_A, station(PORT_B, 0), station(PORT_A, 0), 128);
       void'(send(PORT_H, station(PORT_A, 0), station(PORT_H, 0), 128));
@@ -1856,7 +1875,7 @@ module gabbro_mrp_tb;
         @(posedge clk_core);
       repeat (8 * 4 * (phase % 4 + 1) - 8)
         @(posedge rmii_a_ref_clk);
-      core_reset(1'b0, 1'b0, RESET_CYCLES, phase);
+      core_reset(phase >= 8, 1'b0, RESET_CYCLES, phase % 8);
       wait_ready();
       end_cut_window();
       learn_stations(1);
@@ -1870,6 +1889,47 @@ module gabbro_mrp_tb;
     reset_traffic(1);
     quiesce();
     check_counters("after scan mode");
+  endtask
+
+  // presetn in each pclk cycle of a write's handshake, in mid-traffic, and an
+  // access in the first pclk cycle after it
+  task automatic preset_in_access();
+    logic [31:0] data;
+    logic [31:0] written;
+    logic [31:0] previous;
+    bit err;
+    bit lost;
+    int waits;
+    note("resets: presetn alone in each cycle of a register write, in mid-traffic");
+    previous = model.mac[31:0];
+    reset_traffic(3);
+    cycles(500);
+    for (int edges = 0; edges < 8; edges++) begin
+      written = 32'h1234_5670 + edges;
+      u_apb.idle_cycles = 0;
+      fork
+        u_apb.access(1'b1, REG_MAC_LO, written, data, err, waits, lost);
+        begin
+          @(posedge apb_psel);
+          repeat (edges)
+            @(posedge pclk);
+          pulse_presetn();
+        end
+      join
+      u_apb.access(1'b0, REG_ID, 0, data, err, waits, lost);
+      if (lost || err || data != 32'h4D525001)
+        fail($sformatf("resets: first access after presetn read 0x%08x, pslverr %0d", data, err));
+      u_apb.idle_cycles = 2;
+      u_apb.access(1'b0, REG_MAC_LO, 0, data, err, waits, lost);
+      if (data != written && data != previous)
+        fail($sformatf("resets: MAC_LO reads 0x%08x after a write cut by presetn", data));
+      note($sformatf("resets: presetn %0d pclk cycles into a write: access %s, write %s", edges,
+                     lost ? "cut short" : "finished first", data == written ? "done" : "lost"));
+      previous = data;
+    end
+    model.mac[31:0] = previous;
+    quiesce();
+    check_counters("after presetn");
   endtask
 
   // In scan mode every domain runs on clk_core and the resets come from rst_n
