@@ -15,7 +15,7 @@ export BUILD_DIR := $(BUILD)
 export THREADS QUEUE_DEPTH RTL_FILES SDC
 export TMPDIR := /tmp
 
-SETTINGS := flow/kit.tcl flow/settings.tcl flow/load.tcl
+SETTINGS := flow/kit.tcl flow/settings.tcl flow/load.tcl flow/parasitics.tcl
 STAMP := scripts/stamp.sh
 TIMED = /usr/bin/time -f %e -o $(BUILD)/logs/$(basename $(notdir $@)).seconds
 OPENROAD = $(TIMED) openroad -no_init -no_splash -exit

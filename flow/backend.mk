@@ -65,19 +65,29 @@ $(BUILD)/9_route.odb: $(BUILD)/9_route.stamp
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/9_route.log
 	@$(call stage_reports,9_route)
 
-$(BUILD)/10_final.odb $(BUILD)/11_eco.odb: $(BUILD)/%.odb: $(BUILD)/%.stamp
+$(BUILD)/10_final.odb: $(BUILD)/10_final.stamp
 	@mkdir -p $(BUILD)/logs
-	@rm -f $(BUILD)/$*_nominal.spef
-	$(OPENROAD) flow/$(word 2,$(subst _, ,$*)).tcl 2>&1 | tee $(BUILD)/logs/$*.log
-	@$(call stage_reports,$*)
-	$(call write_views,$*)
+	@rm -f $(BUILD)/10_final_nominal.spef
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(BUILD)/logs/10_final.log
+	@$(call stage_reports,10_final)
+	$(call write_views,10_final)
 
-# Rebuild every stage from a clean tree, then judge the result
+# The ECO repairs func first, then shift on its result, each in a session of its own.
+$(BUILD)/11_eco.odb: $(BUILD)/11_eco.stamp
+	@mkdir -p $(BUILD)/logs
+	@rm -f $(BUILD)/11_eco_func_nominal.spef $(BUILD)/11_eco_nominal.spef
+	ECO_MODE=func $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/11_eco_func.log
+	ECO_MODE=shift openroad -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(BUILD)/logs/11_eco_shift.log
+	@$(call stage_reports,11_eco)
+	$(call write_views,11_eco)
+
+# Rebuild every stage and the hand-off views from a clean tree, then judge the result
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 # Sign-off and the project's own checks both run, and either one failing fails the target.
 signoff:
 	rm -rf $(BUILD) build/signoff/$(DESIGN)
 	$(MAKE) $(BUILD)/11_eco.odb
+	$(MAKE) handoff
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) checks || status=1; \

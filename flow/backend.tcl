@@ -13,25 +13,33 @@ set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set tap_buffer sg13g2_buf_8
 set cluster_size 8
+set gate_cluster_size 600
+set gate_cluster_span 700
 set cluster_diameter 60
 set buffer_distance 400
 set root_rows 4
 set sram_advance 0.5
 set forward_advance 0.25
 set divider_cell sg13g2_sdfrbpq_2
+set divider_load_buffer sg13g2_buf_2
+set clock_wire_length 1000
 set balance_buffer sg13g2_buf_4
 set balance_step 0.12
 set balance_tolerance 0.12
-set balance_percentile 0.8
+set balance_percentile 0.9
+set bridge_offset 0.15
 set fast_window 0.55
 
 # Timing repair
 set hold_margin 0.1
 set setup_margin 0.0
+set slew_margin 20
+set cap_margin 15
 
 # Routing
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
+set antenna_rounds 4
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_layers {Metal2 Metal5}
 
@@ -49,7 +57,7 @@ proc load_corners {name {corners {slow fast}}} {
     }
   }
   read_db $build/$name.odb
-  source $platform_dir/setRC.tcl
+  source flow/parasitics.tcl
 }
 
 # Read the SDC again once the tree exists, so that clocks propagate and the
@@ -452,4 +460,24 @@ proc split_clock_fanout {nets} {
   }
   estimate_parasitics -placement
   puts "Split $split clock nets over the fanout limit"
+}
+
+# Put diodes on the routed nets that break the antenna rule and route again,
+# until none is left or the rounds run out. Returns the router's report of
+# the last round, or nothing if no round ran.
+proc repair_routed_antennas {antennas stage} {
+  global antenna_cell antenna_iterations antenna_rounds fill_cells reports
+  set drc_report ""
+  for {set round 0} {$antennas > 0 && $round < $antenna_rounds} {incr round} {
+    puts "Antenna round $round: $antennas nets break the rule"
+    remove_fillers
+    repair_antennas $antenna_cell -iterations $antenna_iterations
+    filler_placement $fill_cells
+    global_connect
+    set drc_report $reports/${stage}_antenna_drc_$round.rpt
+    detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1
+    set antennas [check_antennas -report_file $reports/${stage}_antennas_$round.txt]
+  }
+  puts "Antennas after the repair rounds: $antennas nets"
+  return $drc_report
 }

@@ -11,22 +11,28 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# Clock ports and cells by name
+proc port_net {name} {
+  [[ord::get_db_block] findBTerm $name] getNet
+}
+proc clock_cell {pattern} {
+  [ord::get_db_block] findInst [get_full_name [lindex [get_cells -hierarchical $pattern] 0]]
+}
+
 # Find the clock entry
 set clock_port [$block findBTerm clk_core]
 set pin_box [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]
 set entry_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 
-# Place the dividers, clock multiplexers and root gates under the entry
-# The rows nearest the north edge take them, dividers and multiplexers first,
-# in a block centred on the pin.
+# Place the dividers and clock multiplexers under the entry
+# The rows nearest the north edge take them, in a block centred on the pin.
 set root_cells [list]
 foreach inst [$block getInsts] {
-  if {[string match u_clocks.* [$inst getName]]} {
-    set kind [expr {[string match *u_gate_* [$inst getName]] ? 1 : 0}]
-    lappend root_cells [list $kind [$inst getName] $inst]
+  if {[string match u_clocks.* [$inst getName]] && ![string match *u_gate_* [$inst getName]]} {
+    lappend root_cells [list [$inst getName] $inst]
   }
 }
-set root_cells [lmap entry [lsort -index 1 [lsort -integer -index 0 $root_cells]] {lindex $entry 2}]
+set root_cells [lmap entry [lsort -index 0 $root_cells] {lindex $entry 1}]
 set width 0
 foreach inst $root_cells {
   incr width [[$inst getMaster] getWidth]
@@ -60,10 +66,79 @@ if {[llength $queue] > 0} {
   error "[llength $queue] clock cells left over under the entry"
 }
 puts "Placed [llength $root_cells] clock cells under clk_core"
-detailed_placement
-foreach inst $root_cells {
-  $inst setPlacementStatus PLACED
+
+# Note that they stay fixed through the tree, because the tree builder
+# otherwise moves a multiplexer that roots a clock to the middle of its sinks.
+
+# Split a list of {x y iterm} into groups by halving the longer side
+# until each group is within the count and span of a regional tree
+proc sink_clusters {sinks max_count max_span} {
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+  set height [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  if {[llength $sinks] < 128 || ([llength $sinks] <= $max_count && max($width, $height) <= $max_span)} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [sink_clusters [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_span] \
+    [sink_clusters [lrange $sorted $half end] $max_count $max_span]
 }
+
+# Clone the root gates of wide branches, and place every gate at the middle
+# of its registers
+# The ungated trunk then carries clk_core to every region, and each gate
+# starts a short local tree, so that all gated branches have the same
+# structure above their gate. A gate whose registers spread over more than a
+# regional tree serves gets a clone for each group of them, on the same
+# enable, so the unit is still gated as one. An SRAM's clock pins go with the
+# group around them. The median keeps a few far registers from pulling a gate.
+set gates [list]
+foreach gate [$block getInsts] {
+  if {![string match u_clocks.u_gate_* [$gate getName]]} {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks [list]
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lassign [iterm_xy $iterm] x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  set clusters [sink_clusters $sinks $gate_cluster_size $gate_cluster_span]
+  set index 0
+  foreach cluster $clusters {
+    if {$index == 0} {
+      set inst $gate
+    } else {
+      set inst [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$index]
+      foreach pin {CLK GATE SCE} {
+        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      foreach supply {VDD VSS} {
+        [$inst findITerm $supply] connect [$block findNet $supply]
+      }
+      set net [odb::dbNet_create $block [$output getName]_$index]
+      $net setSigType CLOCK
+      [$inst findITerm GCLK] connect $net
+      foreach sink $cluster {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    set x [lindex [lsort -integer [lmap sink $cluster {lindex $sink 0}]] [expr {[llength $cluster] / 2}]]
+    set y [lindex [lsort -integer [lmap sink $cluster {lindex $sink 1}]] [expr {[llength $cluster] / 2}]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend gates $inst
+    puts [format "Gate %s at %.0f %.0f um for %d sinks" [$inst getName] [microns $x] [microns $y] [llength $cluster]]
+    incr index
+  }
+}
+detailed_placement
 
 # Size up the dividers
 # Each divider drives its multiplexer and its own logic, and a weak flip-flop
@@ -72,6 +147,24 @@ foreach inst $root_cells {
   if {[string match *div* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
     $inst swapMaster [$db findMaster $divider_cell]
   }
+}
+
+# Keep the dividers' own logic off their clock outputs
+# The enable decode and the feedback sit among their units, and their wire
+# would slow the edge that every divided register sees. A small buffer beside
+# each divider takes them, so that the divider drives its multiplexer alone.
+foreach divider {div2 div4} {
+  set flop [clock_cell *u_clocks*${divider}*]
+  set output [[$flop findITerm Q] getNet]
+  set loads [list]
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && ![string match *u_mux_* [[$iterm getInst] getName]]} {
+      lappend loads [get_pins [string map {\\ ""} [pin_name $iterm]]]
+    }
+  }
+  lassign [iterm_xy [$flop findITerm Q]] x y
+  insert_buffer -net [$output getName] -load_pins $loads -buffer_cell $divider_load_buffer \
+    -location [list [microns $x] [microns [expr {$y - [dbu 4]}]]] -buffer_name clock_divider_load -net_name clock_divider_load_net
 }
 
 # Take the SRAM clock pins off their gated nets
@@ -86,12 +179,190 @@ foreach inst [find_macros *] {
   }
 }
 
+# Sinks of each branch below the roots, by gate
+# A branch is a root gate's tree, or the registers that a root reaches
+# through buffers alone. The dividers, multiplexers and port buffers of the
+# forwarded clocks are no branch.
+proc branch_groups {roots} {
+  set groups [dict create]
+  foreach root $roots {
+    foreach sink [clock_sinks $root] {
+      set inst [$sink getInst]
+      set master [$inst getMaster]
+      if {[$master getName] eq "sg13g2_slgcp_1"} {
+        foreach leaf [clock_sinks [[$inst findITerm GCLK] getNet]] {
+          if {![[[$leaf getInst] getMaster] isBlock]} {
+            dict lappend groups [$inst getName] [string map {\\ ""} [pin_name $leaf]]
+          }
+        }
+      } elseif {![$master isBlock] && ![string match u_clocks.* [$inst getName]] && [[$sink getMTerm] getName] in {CLK GATE_N}} {
+        dict lappend groups [$root getName] [string map {\\ ""} [pin_name $sink]]
+      }
+    }
+  }
+  return $groups
+}
+
+# Width and height in microns of the box around some pins
+proc pin_span {pins} {
+  set xs [list]
+  set ys [list]
+  foreach pin $pins {
+    lassign [iterm_xy [sta::sta_to_db_pin $pin]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  list [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]] \
+    [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Mean late arrival of each branch
+proc branch_means {groups} {
+  set latencies [sink_latencies]
+  set means [dict create]
+  dict for {name pins} $groups {
+    set times [latencies_of $latencies $pins]
+    if {[llength $times] > 0} {
+      dict set means $name [mean $times]
+    }
+  }
+  return $means
+}
+
+# Bring every branch to its target
+# An early gated branch gets a chain of buffers ahead of its gate, and an
+# early branch without a gate one at the head of each of its leaf nets, or
+# at each load where a net's loads lie apart, so that no delay buffer drives a
+# long wire. A late
+# branch takes its gate's clock, or its leaf nets' loads, from an earlier net
+# of its domain's tree, in the first round only, before any buffer is ahead.
+# Returns the number of branches that were moved.
+proc balance_branches {groups targets trunks tolerance allow_earlier} {
+  global balance_buffer balance_step cluster_diameter
+  set block [ord::get_db_block]
+  set objects [dict create]
+  set latencies [sink_latencies objects]
+  set means [branch_means $groups]
+  set moved 0
+  set added 0
+  set jobs [list]
+  dict for {name average} $means {
+    set target [dict get $targets $name]
+    set shortfall [expr {$target - $average}]
+    puts [format "Branch %-34s %5d sinks, mean %.3f ns, target %.3f ns" $name [llength [dict get $groups $name]] $average $target]
+    if {abs($shortfall) <= $tolerance / 2} {
+      continue
+    }
+    set gate [$block findInst $name]
+    if {$shortfall < 0} {
+      if {!$allow_earlier} {
+        continue
+      }
+      if {$gate ne "NULL"} {
+        set clock_pin [$gate findITerm CLK]
+        lappend jobs [list clock_tap_[string map {. _} $name] [list $clock_pin] [dict get $trunks $name] [expr {[late_arrival $clock_pin] + $shortfall}]]
+      } else {
+        set by_net [dict create]
+        foreach pin [dict get $groups $name] {
+          if {[dict exists $objects $pin]} {
+            set iterm [sta::sta_to_db_pin [dict get $objects $pin]]
+            dict lappend by_net [[$iterm getNet] getName] $iterm
+          }
+        }
+        set index 0
+        dict for {net iterms} $by_net {
+          lappend jobs [list clock_tap_[string map {. _} $name]_$index $iterms [dict get $trunks $name] [expr {[late_arrival [lindex $iterms 0]] + $shortfall}]]
+          incr index
+        }
+      }
+      incr moved
+      continue
+    }
+    incr moved
+    set count [expr {int($shortfall / $balance_step + 0.3)}]
+    if {$gate ne "NULL"} {
+      set heads [list [list [get_pins [string map {\\ ""} $name]/CLK]]]
+    } else {
+      set by_net [dict create]
+      foreach pin [dict get $groups $name] {
+        if {[dict exists $objects $pin]} {
+          set object [dict get $objects $pin]
+          dict lappend by_net [get_full_name [get_nets -of_objects $object]] $object
+        }
+      }
+      set heads [list]
+      foreach loads [dict values $by_net] {
+        lassign [pin_span $loads] width height
+        if {max($width, $height) <= $cluster_diameter} {
+          lappend heads $loads
+        } else {
+          lappend heads {*}[lmap load $loads {list $load}]
+        }
+      }
+    }
+    foreach loads $heads {
+      set location [pin_centroid $loads]
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -net [get_full_name [get_nets -of_objects [lindex $loads 0]]] -load_pins $loads \
+          -buffer_cell $balance_buffer -location $location -buffer_name clock_branch_delay -net_name clock_branch_delay_net
+        incr added
+      }
+    }
+  }
+  if {[llength $jobs] > 0} {
+    hang_on_taps $jobs
+  }
+  estimate_parasitics -placement
+  puts [format "Balance: %d branches moved, %d buffers added, %d gates on earlier taps" $moved $added [llength $jobs]]
+  return $moved
+}
+
 # Build the tree
 # Every buffer drives at most 8 loads, the fanout limit of the kit.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_diameter \
-  -distance_between_buffers $buffer_distance -repair_clock_nets -apply_ndr none
+  -balance_levels \
+  -distance_between_buffers $buffer_distance -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# Move each root buffer of the tree builder to its driver
+# The builder puts it at the middle of the sinks, and the port or multiplexer
+# ahead of it would then drive the whole way there. The buffer drives that
+# wire instead.
+foreach root [list [port_net clk_core] {*}[lmap pattern {rmii mii apb} {[[clock_cell *u_clocks*u_mux_${pattern}*] findITerm X] getNet}]] {
+  if {[llength [$root getBTerms]] > 0} {
+    set box [[lindex [$root getBTerms] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[$box yMin] - [dbu 10]}]
+  } else {
+    foreach iterm [$root getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        lassign [iterm_xy $iterm] x y
+      }
+    }
+  }
+  foreach iterm [$root getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && [string match clkbuf_0_* [$inst getName]]} {
+      $inst setLocation $x $y
+      puts "Moved [$inst getName] to its driver on [$root getName]"
+    }
+  }
+}
+
+# Take out the tree builder's delay buffers on clk_core
+# It pads every gated branch to its own estimate of the deepest one, which
+# came out up to a nanosecond later than the deepest branch once timed. The
+# branches are balanced below on timed arrivals instead. The divided trees
+# keep theirs, because there they also repeat the long wires to the strips.
+set delay_buffers [lmap cell [get_cells delaybuf_*_clk_core] {get_full_name $cell}]
+puts "Removing [llength $delay_buffers] delay buffers of the tree builder"
+if {[llength $delay_buffers] > 0} {
+  remove_buffers {*}$delay_buffers
+}
+
+# Buffer the long wires that the moves leave
+repair_clock_nets -max_wire_length $clock_wire_length
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
@@ -107,100 +378,78 @@ foreach net [$block getNets] {
 split_clock_fanout $tree_nets
 
 # Find the trees of each domain
-proc port_net {name} {
-  [[ord::get_db_block] findBTerm $name] getNet
-}
-proc clock_cell {pattern} {
-  [ord::get_db_block] findInst [get_full_name [lindex [get_cells -hierarchical $pattern] 0]]
-}
 set core_tree [clock_nets [port_net clk_core]]
 set mux_nets [dict create]
 foreach domain {rmii mii apb} {
   dict set mux_nets $domain [[[clock_cell *u_clocks*u_mux_${domain}*] findITerm X] getNet]
 }
-set core_mean [mean_flop_arrival [list [port_net clk_core]]]
-set rmii_mean [mean_flop_arrival [list [dict get $mux_nets rmii]]]
-set mii_mean [mean_flop_arrival [list [dict get $mux_nets mii]]]
-puts [format "Mean late arrival at the flip-flops: clk_core %.3f, clk_rmii %.3f, clk_mii %.3f ns" $core_mean $rmii_mean $mii_mean]
 
-# Clock the dividers early
-# A divided clock's registers see the divider's own insertion, its clock to
-# output and the multiplexer on top of their tree, so the divider flip-flop
-# moves up the clk_core tree by that excess.
-set jobs [list]
-foreach {divider domain_mean} [list div2 $rmii_mean div4 $mii_mean] {
+# Clock the dividers from the port
+# A divided clock's registers see the divider's clock to output and the
+# multiplexer on top of a tree as long as clk_core's, so the dividers, which
+# sit beside the entry, take the clock straight from the port.
+foreach divider {div2 div4} {
   set clock_pin [[clock_cell *u_clocks*${divider}*] findITerm CLK]
-  set target [expr {[late_arrival $clock_pin] - ($domain_mean - $core_mean)}]
-  lappend jobs [list clock_tap_$divider [list $clock_pin] $core_tree $target]
+  $clock_pin disconnect
+  $clock_pin connect [port_net clk_core]
 }
-hang_on_taps $jobs
+estimate_parasitics -placement
 
-# Clock the scan inputs of the multiplexers as the dividers' outputs
-# In shift the divided and pclk trees hang from these pins, so each one takes
-# the edge that its tree sees from the divider in func.
-set jobs [list]
-foreach {domain divider} {rmii div2 mii div4} {
-  set flop [clock_cell *u_clocks*${divider}*]
-  set edge [late_arrival [$flop findITerm Q]]
-  set scan_input [[clock_cell *u_clocks*u_mux_${domain}*] findITerm A1]
-  lappend jobs [list clock_tap_scan_$domain [list $scan_input] $core_tree $edge]
+# Bring every branch to one arrival in its domain
+# Each gated branch, the always-on registers of clk_core and the divided
+# trees are branches. The core branches go to a common arrival near the
+# latest of them, and the branches of each divided clock to the latest of
+# their gated branches, which the divider's clock to output and the
+# multiplexer set later.
+# The bridges' branches, whose registers exchange words with the MACs, go
+# part of the way towards the divided clocks, so that both the core's skew
+# and the crossing skew stay within their target. Early branches get
+# buffers of one type, so that every branch keeps the cells of the tree
+# builder and the skew tracks over the corners. Lockup latches count as
+# sinks of their branch.
+set core_groups [branch_groups [list [port_net clk_core]]]
+set divided_groups [dict create]
+foreach domain {rmii mii apb} {
+  dict set divided_groups $domain [branch_groups [list [dict get $mux_nets $domain]]]
 }
-set apb_mux [clock_cell *u_clocks*u_mux_apb*]
-set apb_tree [expr {[mean_flop_arrival [list [dict get $mux_nets apb]]] - [late_arrival [$apb_mux findITerm X]]}]
-lappend jobs [list clock_tap_scan_apb [list [$apb_mux findITerm A1]] $core_tree [expr {$core_mean - $apb_tree - 0.2}]]
-hang_on_taps $jobs
-
-# Balance every register of clk_core and the divided clocks to one target
-# The gated branches and the leaves of the tree builder spread by about a
-# nanosecond, so early leaves are delayed and late gates lose the delay
-# buffers that the builder put ahead of them.
-set balanced [list]
-foreach root [list [port_net clk_core] [dict get $mux_nets rmii] [dict get $mux_nets mii]] {
-  foreach sink [register_sinks $root] {
-    if {![string match u_clocks.* [[$sink getInst] getName]]} {
-      lappend balanced [string map {\\ ""} [[$sink getInst] getName]]/CLK
+set groups $core_groups
+set targets [dict create]
+set trunks [dict create]
+dict for {name pins} $core_groups {
+  dict set trunks $name $core_tree
+}
+set core_means [branch_means $core_groups]
+set core_target [percentile [dict values $core_means] $balance_percentile]
+set divided_target 0.0
+set domain_targets [dict create]
+foreach domain {rmii mii apb} {
+  set domain_means [branch_means [dict get $divided_groups $domain]]
+  set gated_means [list]
+  dict for {name average} $domain_means {
+    if {[$block findInst $name] ne "NULL"} {
+      lappend gated_means $average
     }
   }
-}
-for {set round 0} {$round < 3} {incr round} {
-  set latencies [sink_latencies]
-  set times [latencies_of $latencies $balanced]
-  set target [percentile $times $balance_percentile]
-  puts [format "Clock sinks before round %d: %.3f to %.3f ns, target %.3f ns" $round \
-    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $target]
-  balance_tree $balanced $target $balance_tolerance
-}
-set latencies [sink_latencies]
-set times [latencies_of $latencies $balanced]
-puts [format "Clock sinks balanced: %.3f to %.3f ns, mean %.3f ns" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
-
-# Bring each port bridge up to its MAC
-# The divider, its clock to output and the multiplexer leave the divided
-# clocks later than clk_core, so the bridges' registers, which exchange words
-# with the MACs, are raised to the MAC's mean to keep the crossing skew small.
-foreach {port domain} {a rmii b rmii h mii} {
-  set bridge [list]
-  foreach half {rx tx} {
-    set gate [clock_cell *u_clocks*u_gate_port_${half}_${port}*]
-    foreach sink [register_sinks [[$gate findITerm GCLK] getNet]] {
-      lappend bridge [string map {\\ ""} [[$sink getInst] getName]]/CLK
-    }
+  set domain_target [tcl::mathfunc::max {*}$gated_means]
+  dict set domain_targets $domain $domain_target
+  if {$domain ne "apb"} {
+    set divided_target [expr {max($divided_target, $domain_target)}]
   }
-  set line [list]
-  foreach sink [register_sinks [dict get $mux_nets $domain]] {
-    lappend line [string map {\\ ""} [[$sink getInst] getName]]/CLK
-  }
-  for {set round 0} {$round < 2} {incr round} {
-    set latencies [sink_latencies]
-    balance_tree $bridge [expr {[mean [latencies_of $latencies $line]] - $balance_tolerance}] $balance_tolerance 1.0
+  set domain_tree [clock_nets [dict get $mux_nets $domain]]
+  dict for {name pins} [dict get $divided_groups $domain] {
+    dict set groups $name $pins
+    dict set targets $name $domain_target
+    dict set trunks $name $domain_tree
   }
 }
-set rmii_mean [mean_flop_arrival [list [dict get $mux_nets rmii]]]
-set mii_mean [mean_flop_arrival [list [dict get $mux_nets mii]]]
-set rmii_tree [clock_nets [dict get $mux_nets rmii]]
-set mii_tree [clock_nets [dict get $mux_nets mii]]
-
+set bridge_target [expr {$core_target + min($bridge_offset, max(0.0, ($divided_target - $core_target) / 2))}]
+dict for {name pins} $core_groups {
+  dict set targets $name [expr {[string match *u_gate_port_* $name] ? $bridge_target : $core_target}]
+}
+puts [format "Branch targets: clk_core %.3f ns, bridges %.3f ns, divided up to %.3f ns" $core_target $bridge_target $divided_target]
 # Hang each SRAM ahead of the flip-flops of its domain
+# The taps go in before the branches are balanced, so that their load is
+# counted, and they follow their branch when buffers go ahead of its gate.
 set jobs [list]
 foreach inst [find_macros *] {
   set pins [list]
@@ -220,12 +469,14 @@ foreach inst [find_macros *] {
 
 # Match each forwarded clock to its domain
 # The output buffer of the port takes a tap of its domain's tree, so that the
-# edge at the pin comes with the registers' edge. The RMII clocks are aimed a
+# edge at the pin comes with the registers' target. The RMII clocks are aimed a
 # quarter nanosecond early, because routing to the west and east edges adds to
 # their branches and the outputs' hold counts from that edge, while their
 # inputs keep 1 ns of hold. The MII inputs have none, so those clocks are not.
-foreach {port tree domain_mean advance} [list rmii_a_ref_clk $rmii_tree $rmii_mean $forward_advance \
-    rmii_b_ref_clk $rmii_tree $rmii_mean $forward_advance mii_tx_clk $mii_tree $mii_mean 0.0 mii_rx_clk $mii_tree $mii_mean 0.0] {
+foreach {port domain advance} [list rmii_a_ref_clk rmii $forward_advance rmii_b_ref_clk rmii $forward_advance \
+    mii_tx_clk mii 0.0 mii_rx_clk mii 0.0] {
+  set tree [clock_nets [dict get $mux_nets $domain]]
+  set domain_mean [dict get $domain_targets $domain]
   set buffer [[[port_net $port] getFirstOutput] getInst]
   set input [$buffer findITerm A]
   set buffer_delay [expr {[late_arrival [$buffer findITerm X]] - [late_arrival $input]}]
@@ -233,10 +484,34 @@ foreach {port tree domain_mean advance} [list rmii_a_ref_clk $rmii_tree $rmii_me
 }
 hang_on_taps $jobs
 
+for {set round 0} {$round < 4} {incr round} {
+  if {[balance_branches $groups $targets $trunks $balance_tolerance [expr {$round == 0}]] == 0} {
+    break
+  }
+}
+set latencies [sink_latencies]
+set times [latencies_of $latencies [concat {*}[dict values $groups]]]
+puts [format "Clock sinks balanced: %.3f to %.3f ns, mean %.3f ns" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
+
+# Clock the scan inputs of the multiplexers for shift
+# In shift the divided and pclk trees hang from these pins, and every
+# register is on clk_core, so each tree takes the edge that brings its
+# registers to the core's target.
+set jobs [list]
+foreach domain {rmii mii apb} {
+  set mux [clock_cell *u_clocks*u_mux_${domain}*]
+  set edge [expr {[late_arrival [$mux findITerm A0]] - ([dict get $domain_targets $domain] - $core_target)}]
+  lappend jobs [list clock_tap_scan_$domain [list [$mux findITerm A1]] $core_tree $edge]
+}
+hang_on_taps $jobs
+
 # Legalize the taps
 detailed_placement
 global_connect
 estimate_parasitics -placement
+
+# Keep the built tree before any repair
+write_stage 8_cts_tree
 
 # Count from the built tree
 read_constraints_propagated

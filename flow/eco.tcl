@@ -1,10 +1,13 @@
 # Gabbro-MRP ECO on the routed database
 source flow/backend.tcl
-load_corners 10_final
+set mode $::env(ECO_MODE)
+set start [dict get {func 10_final shift 11_eco_func} $mode]
+set result [dict get {func 11_eco_func shift 11_eco} $mode]
+load_corners $start
 set block [ord::get_db_block]
 
 # Read the extracted parasitics of each corner
-set nominal $build/10_final_nominal.spef
+set nominal $build/${start}_nominal.spef
 if {![file exists $nominal]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
@@ -14,15 +17,16 @@ set channel [open $nominal]
 set text [read $channel]
 close $channel
 foreach {corner scale} {slow 1.12 fast 0.88} {
-  set spef $build/11_eco_$corner.spef
+  set spef $build/${result}_$corner.spef
   set channel [open $spef w]
   puts -nonewline $channel [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
   close $channel
   read_spef -corner $corner $spef
 }
 
-# Read the constraints on the built tree
+# Read the mode's constraints on the built tree
 set ::scan_en_free 1
+set ::env(SDC) constraints/$mode.sdc
 read_constraints_propagated
 set forwarded [get_clocks {rmii_a_ref_clk rmii_b_ref_clk mii_tx_clk mii_rx_clk}]
 # Judged one corner at a time in the reports, see the clock tree stage.
@@ -35,10 +39,10 @@ set_dont_use $dont_use_cells
 # Find what is left
 set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "Before the ECO: WNS %.3f ns, hold %.3f ns" $wns $hold]
+puts [format "Before the %s ECO: WNS %.3f ns, hold %.3f ns" $mode $wns $hold]
 if {$wns >= 0 && $hold >= 0} {
-  puts "ECO: no setup or hold miss is left, the database passes unchanged"
-  write_stage 11_eco
+  puts "ECO: no setup or hold miss is left in $mode, the database passes unchanged"
+  write_stage $result
   return
 }
 
@@ -52,7 +56,7 @@ foreach inst [$block getInsts] {
 # Unchanged cells are locked, so that legalizing moves only new and resized ones.
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
@@ -89,7 +93,7 @@ dict for {name net} $touched {
   }
 }
 puts "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets to reroute"
-set report $reports/11_eco_congestion.rpt
+set report $reports/${result}_congestion.rpt
 file delete -force $report
 global_route -end_incremental -allow_congestion -congestion_report_file $report
 if {[file exists $report]} {
@@ -101,14 +105,17 @@ if {[file exists $report]} {
     error "global route overflows after the ECO, see $report"
   }
 }
-detailed_route -output_drc $reports/11_eco_drc.rpt \
+detailed_route -output_drc $reports/${result}_drc.rpt \
   -droute_end_iter 40 -verbose 1
 
-# Count antennas, fill and connect
-check_antennas -report_file $reports/11_antennas.txt
+# Fill, then repair the antennas of the rerouted nets
 filler_placement $fill_cells
+global_connect
+set antennas [check_antennas -report_file $reports/${result}_antennas.txt]
+repair_routed_antennas $antennas $result
+check_antennas -report_file $reports/${result}_antennas.txt
 global_connect
 check_supply_pins
 check_placement -verbose
 
-write_stage 11_eco
+write_stage $result

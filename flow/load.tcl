@@ -17,7 +17,7 @@ proc load_stage {name} {
   global build platform_dir
   read_views
   read_db $build/$name.odb
-  source $platform_dir/setRC.tcl
+  source flow/parasitics.tcl
 }
 
 proc write_stage {name} {

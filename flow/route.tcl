@@ -40,7 +40,7 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 puts "Global route: WNS [sta::format_time [sta::worst_slack_cmd max] 3], hold [sta::format_time [sta::worst_slack_cmd min] 3]"
 for {set round 0} {$round < 2} {incr round} {
-  repair_design
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
@@ -80,17 +80,24 @@ check_placement -verbose
 detailed_route -output_drc $reports/9_route_drc.rpt -output_maze $reports/9_route_maze.log \
   -droute_end_iter 40 -verbose 1
 
-# Count the antenna violations that the detailed route left
-# A further round of diodes would need another global route and detailed
-# route, so what is left goes to the ECO stage and the records.
+# Repair the antennas that the detailed route left
+# The diodes of the global route miss nets whose detailed route climbs
+# differently, so each round puts diodes on the routed nets and routes
+# again, until none is left.
+set drc_report $reports/9_route_drc.rpt
+set antennas [check_antennas -report_file $reports/9_antennas.txt]
+set last_report [repair_routed_antennas $antennas 9]
+if {$last_report ne ""} {
+  set drc_report $last_report
+}
 set antennas [check_antennas -report_file $reports/9_antennas.txt]
 
 # Check the routed design
 global_connect
 check_supply_pins
 set markers 0
-if {[file exists $reports/9_route_drc.rpt]} {
-  set markers [regexp -all -line {^violation type} [read [open $reports/9_route_drc.rpt]]]
+if {[file exists $drc_report]} {
+  set markers [regexp -all -line {^violation type} [read [open $drc_report]]]
 }
 set report [open $reports/9_route.txt w]
 puts $report "overflow $overflow"

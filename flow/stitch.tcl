@@ -222,6 +222,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set previous ""
   set data [$scan_in getNet]
   set point [list [[$scan_in getBBox] xMin] [[$scan_in getBBox] yMin]]
+
+  # Take the scan input through a buffer at its pin
+  # Inputs that the RTL leaves unread get no buffer from the placement stage.
+  set port_buffer ""
+  foreach iterm [$data getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set port_buffer [$iterm getInst]
+    }
+  }
+  if {$port_buffer eq ""} {
+    set port_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    [$port_buffer findITerm A] connect $data
+    [$port_buffer findITerm X] connect [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    set pin [$scan_in getBBox]
+    set core [$block getCoreArea]
+    $port_buffer setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}] \
+      [expr {[$core yMax] - [$buffer_master getHeight]}]
+    $port_buffer setPlacementStatus PLACED
+  }
+  set data [[$port_buffer findITerm X] getNet]
   foreach inst $members {
     set branch [dict get $branch_of [$inst getName]]
     if {$previous ne "" && [dict get $branch_of [$previous getName]] ne $branch} {

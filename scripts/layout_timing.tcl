@@ -60,8 +60,8 @@ if {$parasitics eq "estimate"} {
   if {$routed > 0} {
     stop "$layout has $routed routed nets, so its parasitics must be extracted, not estimated"
   }
-  source $platform_dir/setRC.tcl
-  set parasitics_note "estimated from placement (set_wire_rc of the platform)"
+  source flow/parasitics.tcl
+  set parasitics_note "estimated from placement (calibrated wire RC of flow/parasitics.tcl)"
 } else {
   if {![file exists $parasitics]} {
     stop "no parasitics at $parasitics"
