@@ -342,6 +342,71 @@ without clock latency, and has no hold check.
 The bound is safe because the handshake holds the address, data and response registers steady
 for at least two cycles of the receiving clock before their request or acknowledge is seen.
 
+Clock tree
+~~~~~~~~~~
+
+The tree is built from the floorplan in ``flow/cts.tcl``.
+The root cells (``div2``, ``div4`` and the three scan multiplexers) are fixed in the rows under
+the ``clk_core`` pin, and the dividers take their clock straight from the port.
+Every root gate is placed at the middle of its registers, and a gate whose registers spread over
+more than 700 um or number more than 600 is cloned once for each such group.
+The clones share the gate's enable, so each unit is still gated as one.
+The ungated ``clk_core`` trunk then reaches every region with the same buffer (``sg13g2_buf_16``),
+and each gate starts a local tree of at most three or four levels of the same buffer, with at
+most 8 loads a net.
+The tree builder's own delay buffers on ``clk_core`` are taken out, because it pads every branch
+to its own estimate of the deepest one.
+
+The branches are then balanced on timed arrivals.
+An early branch gets a chain of ``sg13g2_buf_4`` ahead of its gate, and a late one takes its
+gate's clock from an earlier net of the trunk.
+The core branches go to the 90th percentile of their mean arrivals, the gated branches of each
+divided clock and of ``pclk`` to the latest of theirs, and the bridges' branches part of the way
+(at most 0.15 ns) from the core's arrival towards the divided clocks'.
+Lockup latches and SRAM clock pins are sinks of their branch, and the SRAM taps and the forwarded
+clocks' taps go in before the balancing, so that their load is counted.
+In shift the divided and ``pclk`` trees hang from taps on the scan inputs of their multiplexers
+that bring their registers to the core's arrival.
+
+The budget below is at the slow corner with the 5% derate, for the registers furthest from the
+entry (the south-west and south-east corners, about 1.9 mm away).
+The measured column is the tree stage of the flow (``make cts``, placement estimate), read from
+the traces of single paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``clk_core``
+     - Divided clocks
+   * - Port and root buffer, or divider clock to output
+     - 0.27 ns
+     - 0.13 ns to the divider, 0.44 ns to its output
+   * - Scan multiplexer and its root buffer
+     - none
+     - 0.57 ns and 0.30 ns
+   * - Trunk to the region, with repeaters
+     - 0.8 to 1.4 ns
+     - 0.7 to 0.9 ns
+   * - Root gate (``sg13g2_slgcp_1``)
+     - 0.22 ns
+     - 0.25 ns
+   * - Regional and leaf levels
+     - 0.5 to 0.6 ns
+     - 0.35 to 0.5 ns
+   * - Latest register, unbalanced
+     - about 2.6 ns
+     - about 2.9 ns
+
+The divided clocks arrive about 0.3 ns after the core's registers, because the divider and the
+multiplexer add about 1.0 ns ahead of a trunk as long as the core's.
+With the core branches balanced to a common arrival near their latest, the spread that is left
+is the spread inside each local tree, about 0.2 to 0.3 ns at the slow corner.
+The skew targets can therefore be met, but the 2.7 ns insertion target of ``clk_core`` can't be
+met at the slow corner for the registers of the far regions from the north-centre entry, which
+reach about 2.6 ns before balancing and 2.9 ns after it.
+At the typical and fast corners the insertion is 2.1 and 1.6 ns.
+
 Timing targets
 ~~~~~~~~~~~~~~
 

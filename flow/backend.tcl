@@ -40,6 +40,7 @@ set cap_margin 15
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_rounds 4
+set route_repair_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_layers {Metal2 Metal5}
 

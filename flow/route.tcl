@@ -39,7 +39,7 @@ if {$overflow > 0} {
 # router refused as congested.
 estimate_parasitics -global_routing
 puts "Global route: WNS [sta::format_time [sta::worst_slack_cmd max] 3], hold [sta::format_time [sta::worst_slack_cmd min] 3]"
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < $route_repair_rounds} {incr round} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
@@ -62,11 +62,12 @@ for {set round 0} {$round < 2} {incr round} {
 }
 
 # Stop short of detailed routing while timing is far off
-# Global route estimates read setup about half a nanosecond worse than the
-# extracted layout, and the two-corner hold here includes the divided clocks'
-# mixed latency, so the bars sit at -0.5 and -0.3 ns. The ECO stage repairs
-# what the extracted layout still misses.
-if {[sta::time_sta_ui $wns] < -0.5 || [sta::time_sta_ui $hold] < -0.3} {
+# The calibrated global route estimate reads setup about 0.2 ns worse than
+# the extracted layout on average and up to 0.65 ns on single endpoints, and
+# the two-corner hold here includes the divided clocks' mixed latency, so the
+# bars sit at -0.8 and -0.3 ns. The ECO stage repairs what the extracted
+# layout still misses.
+if {[sta::time_sta_ui $wns] < -0.8 || [sta::time_sta_ui $hold] < -0.3} {
   write_db $build/9_route_unmet.odb
   error "timing is not nearly met at global route"
 }
