@@ -211,6 +211,12 @@ module gabbro_mrp_tb;
   always @(rmii_a_ref_clk) clock_event(0, rmii_a_ref_clk);
   always @(rmii_b_ref_clk) clock_event(1, rmii_b_ref_clk);
   always @(mii_tx_clk) clock_event(2, mii_tx_clk);
+
+  // last rising edge of the MII clocks, for the phase of a reset
+  realtime mii_rise;
+
+  always @(posedge mii_tx_clk)
+    mii_rise = $realtime;
   always @(mii_rx_clk) clock_event(3, mii_rx_clk);
 
   // interrupt line
@@ -369,6 +375,9 @@ module gabbro_mrp_tb;
   endtask
 
   // counters against the model; slack covers MRP frames in flight
+  // The runs send at most a few hundred thousand octets per port, so bits
+  // 24 and up of the octet counters stay 0. Reaching bit 24 would take 1.3 s
+  // of line rate.
   task automatic check_counters(string where, int slack = 0);
     logic [31:0] data;
     logic [31:0] low;
@@ -473,6 +482,8 @@ module gabbro_mrp_tb;
       presetn = 1'b0;
     model.forget();
     model.reset_core();
+    note($sformatf("%s asserted %0d clk_core cycles after a rising clk_mii edge", power ? "por_n" : "rst_n",
+                   cycles_since(mii_rise)));
     expect_cut_off(power ? "por_n" : "rst_n");
     cycles(length);
     if (power && (rmii_a_ref_clk || rmii_b_ref_clk || mii_tx_clk || mii_rx_clk))
@@ -879,6 +890,8 @@ module gabbro_mrp_tb;
     lookup_turn(PORT_A);
     lookup_turn(PORT_B);
     priority_behind_low(PORT_A, PORT_B, PORT_H, 1'b0);
+    // An MRP frame takes the high queue at its decision, so the priority
+    // that the forward engine later derives from its word 3 is never used.
     note("latency: MRP frames as a client, port B congested");
     reg_write(REG_CTRL, 32'h0000_0317);
     priority_behind_low(PORT_B, PORT_A, PORT_H, 1'b1);
@@ -950,6 +963,7 @@ module gabbro_mrp_tb;
       // about 20 cycles with all three ports asking, while word 3 comes 64
       // cycles after word 1. Whether the bridge would also pass word 3 in a
       // cycle that ends on the rising edge therefore never shows at the pins.
+      // make formal-word3 proves both halves for port B.
       f = make_frame(first, station(target, 0), station(first, 0), 64, 6);
       while (f.data.size() > 16)
         void'(f.data.pop_back());
@@ -1533,6 +1547,14 @@ module gabbro_mrp_tb;
     note("errors: teaching the stations");
     learn_stations(1);
 
+    // Some changes to the transmit path never show at the pins, so no run
+    // catches them. The transmit MAC takes the stomp flag again with every
+    // word after word 0, and word 0 is never a frame's last, because nothing
+    // is sent before word 1 decides it. A reader never waits on the writer
+    // for a last word or a new cell, since at equal line rates it reads each
+    // word at least 40 cycles after the word was written, so the cell entry
+    // and bad flag that it holds are settled when it reads. An egress clock
+    // gate held open only clocks registers that hold their value.
     note("errors: bad FCS, rx_er and tx_er after cut-through started");
     f = make_frame(PORT_A, station(PORT_B, 0), station(PORT_A, 0), 200);
     f.bad_fcs = 1'b1;
@@ -1623,7 +1645,10 @@ module gabbro_mrp_tb;
   endtask
 
   // Ordinary frames stop at 48 cells for each port and short of the MRP
-  // reserve, but MRP frames may take every free cell. A client forwards them
+  // reserve, but MRP frames may take every free cell.
+  // The run never has cells 16 to 127 in use with a frame waiting while only
+  // cells 0 to 15 are free, since cells are taken lowest first and the held
+  // frames keep the low ones. A search that missed that case stays unseen. A client forwards them
   // between A and B, where they keep the high queues busy and hold the
   // ordinary frames in the low queues. They arrive with the SFD alone and a
   // one-byte gap, faster than A and B can send them on, so every cell fills.
