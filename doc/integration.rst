@@ -269,14 +269,38 @@ and ``make handoff-commit`` copies the timing models and the abstract into ``vie
    * - SDC
      - ``func`` and ``shift``, as read on the built tree
 
-Read the model of each corner with your own constraints and drive ``clk_core`` and ``pclk``
-from your tree.
-The model leaves out the driving cell of the clock ports, the block's port budgets and its
-on-chip variation derates, so your constraints must give the input drive, the loads and the
-derates of the chip.
-The forwarded clocks appear as arcs from the rising edge of ``clk_core``.
-The model covers the ``func`` mode only, so time scan shift with the netlist, the SPEF and
-the ``shift`` constraints.
+Read the model of each corner with the abstract, define ``clk_core`` (10 ns) and ``pclk``
+(25 ns) at the block's pins, and time with propagated clocks and your on-chip variation.
+Every ``clk_core`` arc includes the block's clock insertion.
+``pclk``'s arcs count from the end of its tree, which the model carries as clock tree path
+arcs, so with ideal clocks every ``pclk`` figure is wrong by that insertion.
+
+The ring and host MII registers run on the divided clocks, but their ports' arcs are checked
+against every ``clk_core`` edge.
+Relax those ports at the top with a multicycle path of 2 (RMII) or 4 (MII), as the ``func``
+budgets assume.
+Each forwarded clock has one arc from the rising edge of ``clk_core``.
+Define it at the top as a generated clock of ``clk_core``, divided by 2 or 4, on the block's
+pin.
+An output's table is indexed by its total load, which is your load plus the pin capacitance
+that the model gives the output.
+
+The model is written from constraints without a driving cell on any input and without loads
+on the outputs (``constraints/handoff_func.sdc``), so your constraints give the input drive,
+the loads and the chip's derates.
+It leaves out:
+
+- the ``shift`` mode, which you time with the netlist, the SPEF and the ``shift`` constraints,
+- the block's own 5% derate in its setup and hold figures,
+- the early clock to output, since each output has only the late value, so hold at a chip
+  register that captures a block output reads up to about 0.3 ns too good at the slow corner
+  (0.8 ns with the block's derate),
+- the bound on the reset wires, which the ``func`` mode gives as a maximum delay without clock
+  latency and which belongs in the chip's constraints.
+
+``make handoff-compare`` times the block with its parasitics in one session and the abstract
+with the model in another, at each corner, and fails when a port differs by more than 50 ps,
+the hold uncertainty of the ``func`` mode.
 
 Power
 -----

@@ -19,7 +19,9 @@ layout (``build/gabbro_mrp/final.odb``) against its slow extraction
 ``scripts/extract_corners.tcl``). The kit's rules are nominal only, and the
 typical and fast files differ from the slow one in the ``*C_UNIT`` line alone,
 so the file scales capacitance by 0.8929 for the typical corner and 0.7857 for
-the fast one and keeps resistance. The flow does not read it yet.
+the fast one and keeps resistance. Every stage of the flow reads it in place of
+the platform's file since commit 46c8072, so placement, the clock tree and the
+repairs at global route work on these values.
 
 Method
 ------
@@ -198,9 +200,12 @@ What is left
   and a mean absolute difference of 0.186 ns, but read the frame buffer
   channel optimistic by up to 0.726 ns (``u_fbuf.entry_link[11]``), so it was
   not kept.
-- The values are fitted on the same layout that they are compared on. No stage
-  has been run with them, and a new route may spread its wires over the layers
-  differently.
+- The values are fitted on the same layout that they are compared on. The
+  first route with them (``make signoff`` at commit bc53ada) read setup WNS
+  -0.113 ns and TNS -0.378 ns at global route after repair, and -0.144 ns and
+  -0.754 ns on the extracted layout (``Report 10_final func slow``), so the
+  estimate came within 0.03 ns of the extraction at the worst endpoint, where
+  the route of record 07 had read 2.0 ns too good.
 - Only setup at the slow corner was compared. Hold, the fast corner and the
   shift mode were not, and the corner scales rest on the SPEF headers.
 - Nine pins have no global route in the final database's guides, and the
