@@ -145,3 +145,109 @@ An item marked open has not been run yet.
      - Learning requires the group bit of the source to be 0 (*Gabbro-MRP interface*,
        "Learning").
      - Bench run ``test=database``: frames with group sources teach nothing.
+
+Reset cases
+-----------
+
+The bench applies every reset in each of the cases below, and every case passes on the RTL
+(``signoff run signoff/gabbro_mrp.toml --only design,bench``).
+Each reset is held for exactly its minimum length from *Gabbro-MRP interface*, section
+"Resets": 16 ``clk_core`` cycles for ``rst_n`` and ``por_n``, and 4 ``pclk`` cycles for
+``presetn``.
+Run ``test=resets`` starts from zeros with noise on every input, and
+``test=resets,seed=5,each_reset`` from random variables and SRAM contents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 27 27 27
+
+   * - Case
+     - ``rst_n``
+     - ``presetn``
+     - ``por_n``
+   * - Alone in mid-traffic
+     - ``test=resets``: frames on all three ports are cut off at once
+     - ``test=resets``: frames on all three ports and a register write in progress
+     - ``test=resets``: frames are cut off and the forwarded clocks stop low
+   * - At the minimum length
+     - every case in this table
+     - every case in this table
+     - every case in this table
+   * - All three together
+     - ``test=resets`` in mid-traffic, and the power-on of every other run
+     - as ``rst_n``
+     - as ``rst_n``
+   * - From a random start
+     - ``test=resets,seed=5,each_reset``: alone, second, with the forwarded clocks
+       checked through it
+     - ``test=resets,seed=5,each_reset``: alone, first after the random start
+     - ``test=resets,seed=5,each_reset``: alone, third
+   * - In each cycle of a transfer between clocks
+     - ``test=resets``: 8 offsets into a frame, at all four ``clk_mii`` phases and so both
+       ``clk_rmii`` phases
+     - ``test=resets``: in each of 8 ``pclk`` cycles from the setup phase of a register
+       write through its handshake, and the write is either done or lost
+     - ``test=resets``: 4 offsets into a frame, at all four ``clk_mii`` phases
+   * - Access in the first cycle after the release
+     - ``test=resets`` and ``test=apb``: an APB read set up in the first ``pclk`` cycle
+       ends with ``apb_pslverr``, and a frame started in the first ``clk_rmii`` cycle is
+       ignored
+     - ``test=resets``: an ``ID`` read set up in the first ``pclk`` cycle after each of
+       the 8 resets returns its value
+     - as ``rst_n``, in ``test=resets``
+   * - In scan mode
+     - ``test=resets``: the transmit enables fall at once
+     - ``test=resets``: ``irq`` falls at once and is back 3 ``clk_core`` cycles after the
+       release
+     - ``test=resets``: no output changes
+
+Word 3 hand-over of port B
+--------------------------
+
+A bridge passes word 3 to the forward engine in the first cycle after its receive
+register takes it, and the condition also requires that the MAC is not handing over a word
+in that cycle (``ce && mac_rx_valid``).
+With that term removed in port B's bridge, every bench run still passes (mutant 94 of the
+default draw of ``signoff run signoff/gabbro_mrp.toml --only mutants``).
+The term can't matter, because the decision comes within about 20 cycles of word 1 and word 3
+comes at least 40 cycles after word 1.
+``make formal-word3`` proves this in three parts with SymbiYosys and ``abc pdr``, and fails when
+any part fails, is undecided or runs out of its 30 minutes.
+The results below are from that target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - Proof
+     - Property
+     - Result
+   * - ``formal/database_lookup.sby``
+     - The database grants a lookup request within 2 cycles while it is ready, returns the
+       result exactly 3 cycles after the grant, and keeps ``ready`` high until the core reset.
+       The reset unit, clock unit with its root gates and the database are the RTL, with free
+       requests and free data from the ways.
+     - proved, under 1 s
+   * - ``formal/decision_latency.sby``
+     - Every bridge waits fewer than 24 cycles for its decision.
+       The forward engine is the RTL, with its root gate open, and the database keeps the
+       timing above.
+       Each bridge is reduced to its lookup request and decision wait, and word 1 comes in any
+       cycle once the database is ready, at most once in 32 cycles per port.
+     - proved, 43 s
+   * - ``formal/word3_handover.sby``
+     - Port B never holds word 3 unpassed, decided and in a frame, in a cycle in which its
+       MAC hands over a word.
+       The reset unit, clock unit with its root gates, RMII MAC and bridge are the RTL, driven
+       from free line, reset and forward engine inputs, with decisions within 24 cycles.
+     - proved, 23 s
+   * - ``make formal-word3-bad``
+     - A latency bound of 8 cycles, and decisions allowed 80 cycles in the hand-over proof,
+       must both fail.
+     - both fail: the latency proof at step 12, and the hand-over proof after about
+       13 minutes with a frame whose word 3 is its last, followed at once by a short frame
+       whose first word arrives while the late decision is taken
+
+Note that the two kit cells of the clock unit are given behavioural models in
+``formal/cells.sv``, and that the forward engine's root gate is left open in the latency proof.
+The mutant stays in the draw, where it is counted as a survivor.
