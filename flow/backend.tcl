@@ -463,6 +463,36 @@ proc split_clock_fanout {nets} {
   puts "Split $split clock nets over the fanout limit"
 }
 
+# Route in detail on a routed database
+# After a database is read back, the router can stop on wires that it reads
+# as non-orthogonal at SRAM pins (DRT-1010), on nets that were not touched.
+# Those nets lose their wires and are routed again, up to three times.
+proc route_in_detail {drc_report} {
+  global reports
+  set block [ord::get_db_block]
+  set transcript $reports/detailed_route_transcript.txt
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
+    if {![catch {tee -file $transcript [list detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1]} message]} {
+      return
+    }
+    set channel [open $transcript]
+    set text [read $channel]
+    close $channel
+    set names [lsort -unique [lmap {match name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $text] {set name}]]
+    if {[llength $names] == 0} {
+      error "detailed route stopped: $message"
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "Detailed route stopped on [llength $names] nets with non-orthogonal wires, which are routed again"
+  }
+  error "detailed route stopped three times on non-orthogonal wires"
+}
+
 # Put diodes on the routed nets that break the antenna rule and route again,
 # until none is left or the rounds run out. Returns the router's report of
 # the last round, or nothing if no round ran.
@@ -476,7 +506,7 @@ proc repair_routed_antennas {antennas stage} {
     filler_placement $fill_cells
     global_connect
     set drc_report $reports/${stage}_antenna_drc_$round.rpt
-    detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1
+    route_in_detail $drc_report
     set antennas [check_antennas -report_file $reports/${stage}_antennas_$round.txt]
   }
   puts "Antennas after the repair rounds: $antennas nets"

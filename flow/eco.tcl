@@ -105,8 +105,7 @@ if {[file exists $report]} {
     error "global route overflows after the ECO, see $report"
   }
 }
-detailed_route -output_drc $reports/${result}_drc.rpt \
-  -droute_end_iter 40 -verbose 1
+route_in_detail $reports/${result}_drc.rpt
 
 # Fill, then repair the antennas of the rerouted nets
 filler_placement $fill_cells
