@@ -29,7 +29,7 @@ UNITS = (
 )
 SRAM_COLOR = 0x9a9a9a
 REGISTER = re.compile(r"sg13g2_(s?df|dl[hl])")
-GATED_CLOCK = re.compile(r"(?:u_gate_(\w+)\.gclk|gclk_(\w+))$")
+GATED_CLOCK = re.compile(r"(?:u_gate_(\w+)\.gclk|gclk_([a-z_]+?))(?:_\d+)?$")
 FILLER = re.compile(r"sg13g2_(fill|decap|antenna)")
 
 started = time.time()
