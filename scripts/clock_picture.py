@@ -7,7 +7,7 @@ import re
 
 import pya
 
-from layout_picture import fail, read_def, read_lef, say
+from layout_picture import fail, read_def, read_lef, render, say
 
 # Wire colours by layer, and the width drawn in microns
 LAYER_COLORS = {"Metal2": 0x7fb3e6, "Metal3": 0x2e9e3a, "Metal4": 0xc8102e, "Metal5": 0x1f3fbf}
@@ -106,27 +106,9 @@ def main():
         say(f"{layer}: {lengths[layer] / units:,.0f} um of clock wire")
 
     # Render
-    view = pya.LayoutView()
-    view.show_layout(picture, False)
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
     styles = [("die", 0xffffff, 0x404040), ("sram", SRAM_COLOR, 0x808080), ("other", OTHER_COLOR, OTHER_COLOR)]
     styles += [(name, color, color) for name, color in LAYER_COLORS.items()]
-    for key, fill, frame in styles:
-        properties = pya.LayerPropertiesNode()
-        properties.source = f"{picture.get_info(layers[key]).layer}/0"
-        properties.fill_color = fill
-        properties.frame_color = frame
-        properties.dither_pattern = 0
-        properties.width = 1
-        view.insert_layer(view.end_layers(), properties)
-    view.max_hier()
-    view.zoom_fit()
-    bounds = canvas.bbox()
-    height = round(args.width * bounds.height() / bounds.width())
-    say(f"writing {args.out}, {args.width} x {height} px")
-    view.save_image_with_options(args.out, args.width, height, 1, 2, 0, pya.DBox(), False)
-    say(f"wrote {os.path.getsize(args.out) // 1024} KB")
+    render(picture, canvas, layers, styles, args.out, args.width)
 
 
 if __name__ == "__main__":

@@ -353,16 +353,21 @@ def main():
         canvas.shapes(layers["text"]).insert(label)
 
     # Render
+    styles = [(key, color, color) for key, *_, color in UNITS]
+    styles += [("sram", SRAM_COLOR, 0x404040), ("die", 0xffffff, 0x404040), ("text", 0x000000, 0x000000)]
+    order = ["die", "other"] + [key for key, *_ in UNITS if key not in ("other", "clocks")] + ["clocks", "sram", "text"]
+    render(picture, canvas, layers, [next(style for style in styles if style[0] == key) for key in order],
+           args.out, args.width)
+
+
+def render(picture, canvas, layers, styles, out, width):
+    """Write a picture of canvas, drawing layers[key] in each (key, fill, frame) of styles, in order."""
     view = pya.LayoutView()
     view.show_layout(picture, False)
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "true")
-    styles = [(key, color, color) for key, *_, color in UNITS]
-    styles += [("sram", SRAM_COLOR, 0x404040), ("die", 0xffffff, 0x404040), ("text", 0x000000, 0x000000)]
-    order = ["die", "other"] + [key for key, *_ in UNITS if key not in ("other", "clocks")] + ["clocks", "sram", "text"]
-    for key in order:
-        _, fill, frame = next(style for style in styles if style[0] == key)
+    for key, fill, frame in styles:
         properties = pya.LayerPropertiesNode()
         properties.source = f"{picture.get_info(layers[key]).layer}/0"
         properties.fill_color = fill
@@ -373,10 +378,10 @@ def main():
     view.max_hier()
     view.zoom_fit()
     bounds = canvas.bbox()
-    height = round(args.width * bounds.height() / bounds.width())
-    say(f"writing {args.out}, {args.width} x {height} px")
-    view.save_image_with_options(args.out, args.width, height, 1, 2, 0, pya.DBox(), False)
-    say(f"wrote {os.path.getsize(args.out) // 1024} KB")
+    height = round(width * bounds.height() / bounds.width())
+    say(f"writing {out}, {width} x {height} px")
+    view.save_image_with_options(out, width, height, 1, 2, 0, pya.DBox(), False)
+    say(f"wrote {os.path.getsize(out) // 1024} KB")
 
 
 if __name__ == "__main__":
