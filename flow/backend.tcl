@@ -35,6 +35,8 @@ set hold_margin 0.1
 set setup_margin 0.0
 set slew_margin 20
 set cap_margin 15
+# The ECO's diodes come after its repair and add to the nets' load.
+set eco_cap_margin 25
 
 # Routing
 set antenna_cell sg13g2_antennanp

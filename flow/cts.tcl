@@ -384,15 +384,21 @@ foreach domain {rmii mii apb} {
   dict set mux_nets $domain [[[clock_cell *u_clocks*u_mux_${domain}*] findITerm X] getNet]
 }
 
-# Clock the dividers from the port
+# Clock the dividers from a buffer on the port
 # A divided clock's registers see the divider's clock to output and the
 # multiplexer on top of a tree as long as clk_core's, so the dividers, which
-# sit beside the entry, take the clock straight from the port.
+# sit beside the entry, take the clock from one buffer of their own on the
+# port's net, the earliest point of the tree.
+set divider_pins [list]
 foreach divider {div2 div4} {
   set clock_pin [[clock_cell *u_clocks*${divider}*] findITerm CLK]
   $clock_pin disconnect
   $clock_pin connect [port_net clk_core]
+  lappend divider_pins [get_pins [string map {\\ ""} [pin_name $clock_pin]]]
 }
+estimate_parasitics -placement
+insert_buffer -net clk_core -load_pins $divider_pins -buffer_cell $tap_buffer \
+  -location [pin_centroid $divider_pins] -buffer_name clock_divider -net_name clock_divider_net
 estimate_parasitics -placement
 
 # Bring every branch to one arrival in its domain

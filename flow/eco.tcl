@@ -1,8 +1,8 @@
 # Gabbro-MRP ECO on the routed database
 source flow/backend.tcl
 set mode $::env(ECO_MODE)
-set start [dict get {func 10_final shift 11_eco_func} $mode]
-set result [dict get {func 11_eco_func shift 11_eco} $mode]
+set start [dict get {shift 10_final func 11_eco_shift} $mode]
+set result [dict get {shift 11_eco_shift func 11_eco} $mode]
 load_corners $start
 set block [ord::get_db_block]
 
@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
 # Unchanged cells are locked, so that legalizing moves only new and resized ones.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
