@@ -72,12 +72,14 @@ $(BUILD)/10_final.odb: $(BUILD)/10_final.stamp
 	@$(call stage_reports,10_final)
 	$(call write_views,10_final)
 
-# The ECO repairs shift first, then func on its result, each in a session of
-# its own, so that the last pass sees the setup paths of the final route.
+# The ECO balances the clock branches on the extracted tree, then repairs
+# shift, then func, each in a session of its own, so that the last pass sees
+# the setup paths of the final route.
 $(BUILD)/11_eco.odb: $(BUILD)/11_eco.stamp
 	@mkdir -p $(BUILD)/logs
-	@rm -f $(BUILD)/11_eco_shift_nominal.spef $(BUILD)/11_eco_nominal.spef
-	ECO_MODE=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/11_eco_shift.log
+	@rm -f $(BUILD)/11_eco_clock_nominal.spef $(BUILD)/11_eco_shift_nominal.spef $(BUILD)/11_eco_nominal.spef
+	ECO_MODE=clock $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/11_eco_clock.log
+	ECO_MODE=shift openroad -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(BUILD)/logs/11_eco_shift.log
 	ECO_MODE=func openroad -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(BUILD)/logs/11_eco_func.log
 	@$(call stage_reports,11_eco)
 	$(call write_views,11_eco)

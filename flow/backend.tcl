@@ -514,3 +514,206 @@ proc repair_routed_antennas {antennas stage} {
   puts "Antennas after the repair rounds: $antennas nets"
   return $drc_report
 }
+
+# Clock ports and cells by name
+proc port_net {name} {
+  [[ord::get_db_block] findBTerm $name] getNet
+}
+proc clock_cell {pattern} {
+  [ord::get_db_block] findInst [get_full_name [lindex [get_cells -hierarchical $pattern] 0]]
+}
+
+
+# Sinks of each branch below the roots, by gate
+# A branch is a root gate's tree, or the registers that a root reaches
+# through buffers alone. The dividers, multiplexers and port buffers of the
+# forwarded clocks are no branch.
+proc branch_groups {roots} {
+  set groups [dict create]
+  foreach root $roots {
+    foreach sink [clock_sinks $root] {
+      set inst [$sink getInst]
+      set master [$inst getMaster]
+      if {[$master getName] eq "sg13g2_slgcp_1"} {
+        foreach leaf [clock_sinks [[$inst findITerm GCLK] getNet]] {
+          if {![[[$leaf getInst] getMaster] isBlock]} {
+            dict lappend groups [$inst getName] [string map {\\ ""} [pin_name $leaf]]
+          }
+        }
+      } elseif {![$master isBlock] && ![string match u_clocks.* [$inst getName]] && [[$sink getMTerm] getName] in {CLK GATE_N}} {
+        dict lappend groups [$root getName] [string map {\\ ""} [pin_name $sink]]
+      }
+    }
+  }
+  return $groups
+}
+
+# Width and height in microns of the box around some pins
+proc pin_span {pins} {
+  set xs [list]
+  set ys [list]
+  foreach pin $pins {
+    lassign [iterm_xy [sta::sta_to_db_pin $pin]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  list [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]] \
+    [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Mean late arrival of each branch
+proc branch_means {groups} {
+  set latencies [sink_latencies]
+  set means [dict create]
+  dict for {name pins} $groups {
+    set times [latencies_of $latencies $pins]
+    if {[llength $times] > 0} {
+      dict set means $name [mean $times]
+    }
+  }
+  return $means
+}
+
+# Bring every branch to its target
+# An early gated branch gets a chain of buffers ahead of its gate, and an
+# early branch without a gate one at the head of each of its leaf nets, or
+# at each load where a net's loads lie apart, so that no delay buffer drives a
+# long wire. A late
+# branch takes its gate's clock, or its leaf nets' loads, from an earlier net
+# of its domain's tree, in the first round only, before any buffer is ahead.
+# Returns the number of branches that were moved.
+proc balance_branches {groups targets trunks tolerance allow_earlier} {
+  global balance_buffer balance_step cluster_diameter
+  set block [ord::get_db_block]
+  set objects [dict create]
+  set latencies [sink_latencies objects]
+  set means [branch_means $groups]
+  set moved 0
+  set added 0
+  set jobs [list]
+  dict for {name average} $means {
+    set target [dict get $targets $name]
+    set shortfall [expr {$target - $average}]
+    puts [format "Branch %-34s %5d sinks, mean %.3f ns, target %.3f ns" $name [llength [dict get $groups $name]] $average $target]
+    if {abs($shortfall) <= $tolerance / 2} {
+      continue
+    }
+    set gate [$block findInst $name]
+    if {$shortfall < 0} {
+      if {!$allow_earlier} {
+        continue
+      }
+      if {$gate ne "NULL"} {
+        set clock_pin [$gate findITerm CLK]
+        lappend jobs [list clock_tap_[string map {. _} $name] [list $clock_pin] [dict get $trunks $name] [expr {[late_arrival $clock_pin] + $shortfall}]]
+      } else {
+        set by_net [dict create]
+        foreach pin [dict get $groups $name] {
+          if {[dict exists $objects $pin]} {
+            set iterm [sta::sta_to_db_pin [dict get $objects $pin]]
+            dict lappend by_net [[$iterm getNet] getName] $iterm
+          }
+        }
+        set index 0
+        dict for {net iterms} $by_net {
+          lappend jobs [list clock_tap_[string map {. _} $name]_$index $iterms [dict get $trunks $name] [expr {[late_arrival [lindex $iterms 0]] + $shortfall}]]
+          incr index
+        }
+      }
+      incr moved
+      continue
+    }
+    incr moved
+    set count [expr {int($shortfall / $balance_step + 0.3)}]
+    if {$gate ne "NULL"} {
+      set heads [list [list [get_pins [string map {\\ ""} $name]/CLK]]]
+    } else {
+      set by_net [dict create]
+      foreach pin [dict get $groups $name] {
+        if {[dict exists $objects $pin]} {
+          set object [dict get $objects $pin]
+          dict lappend by_net [get_full_name [get_nets -of_objects $object]] $object
+        }
+      }
+      set heads [list]
+      foreach loads [dict values $by_net] {
+        lassign [pin_span $loads] width height
+        if {max($width, $height) <= $cluster_diameter} {
+          lappend heads $loads
+        } else {
+          lappend heads {*}[lmap load $loads {list $load}]
+        }
+      }
+    }
+    foreach loads $heads {
+      set location [pin_centroid $loads]
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -net [get_full_name [get_nets -of_objects [lindex $loads 0]]] -load_pins $loads \
+          -buffer_cell $balance_buffer -location $location -buffer_name clock_branch_delay -net_name clock_branch_delay_net
+        incr added
+      }
+    }
+  }
+  if {[llength $jobs] > 0} {
+    hang_on_taps $jobs
+  }
+  estimate_parasitics -placement
+  puts [format "Balance: %d branches moved, %d buffers added, %d gates on earlier taps" $moved $added [llength $jobs]]
+  return $moved
+}
+
+# Branches of every domain, with the arrival that each is balanced to and
+# the tree nets that a late one may take an earlier tap from
+# The core branches go to the given percentile of their mean arrivals, the
+# gated branches of each divided clock and of pclk to the latest of theirs,
+# and the bridges' branches part of the way towards the divided clocks.
+proc branch_plan {} {
+  global balance_percentile bridge_offset
+  set block [ord::get_db_block]
+  set core_tree [clock_nets [port_net clk_core]]
+  set mux_nets [dict create]
+  foreach domain {rmii mii apb} {
+    dict set mux_nets $domain [[[clock_cell *u_clocks*u_mux_${domain}*] findITerm X] getNet]
+  }
+  set core_groups [branch_groups [list [port_net clk_core]]]
+  set divided_groups [dict create]
+  foreach domain {rmii mii apb} {
+    dict set divided_groups $domain [branch_groups [list [dict get $mux_nets $domain]]]
+  }
+  set groups $core_groups
+  set targets [dict create]
+  set trunks [dict create]
+  dict for {name pins} $core_groups {
+    dict set trunks $name $core_tree
+  }
+  set core_means [branch_means $core_groups]
+  set core_target [percentile [dict values $core_means] $balance_percentile]
+  set divided_target 0.0
+  set domain_targets [dict create]
+  foreach domain {rmii mii apb} {
+    set domain_means [branch_means [dict get $divided_groups $domain]]
+    set gated_means [list]
+    dict for {name average} $domain_means {
+      if {[$block findInst $name] ne "NULL"} {
+        lappend gated_means $average
+      }
+    }
+    set domain_target [tcl::mathfunc::max {*}$gated_means]
+    dict set domain_targets $domain $domain_target
+    if {$domain ne "apb"} {
+      set divided_target [expr {max($divided_target, $domain_target)}]
+    }
+    set domain_tree [clock_nets [dict get $mux_nets $domain]]
+    dict for {name pins} [dict get $divided_groups $domain] {
+      dict set groups $name $pins
+      dict set targets $name $domain_target
+      dict set trunks $name $domain_tree
+    }
+  }
+  set bridge_target [expr {$core_target + min($bridge_offset, max(0.0, ($divided_target - $core_target) / 2))}]
+  dict for {name pins} $core_groups {
+    dict set targets $name [expr {[string match *u_gate_port_* $name] ? $bridge_target : $core_target}]
+  }
+  puts [format "Branch targets: clk_core %.3f ns, bridges %.3f ns, divided up to %.3f ns" $core_target $bridge_target $divided_target]
+  dict create groups $groups targets $targets trunks $trunks domain_targets $domain_targets core_target $core_target
+}

@@ -1,8 +1,8 @@
 # Gabbro-MRP ECO on the routed database
 source flow/backend.tcl
 set mode $::env(ECO_MODE)
-set start [dict get {shift 10_final func 11_eco_shift} $mode]
-set result [dict get {shift 11_eco_shift func 11_eco} $mode]
+set start [dict get {clock 10_final shift 11_eco_clock func 11_eco_shift} $mode]
+set result [dict get {clock 11_eco_clock shift 11_eco_shift func 11_eco} $mode]
 load_corners $start
 set block [ord::get_db_block]
 
@@ -26,7 +26,7 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 
 # Read the mode's constraints on the built tree
 set ::scan_en_free 1
-set ::env(SDC) constraints/$mode.sdc
+set ::env(SDC) constraints/[expr {$mode eq "clock" ? "func" : $mode}].sdc
 read_constraints_propagated
 set forwarded [get_clocks {rmii_a_ref_clk rmii_b_ref_clk mii_tx_clk mii_rx_clk}]
 # Judged one corner at a time in the reports, see the clock tree stage.
@@ -36,30 +36,112 @@ set_false_path -hold -to $forwarded
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
-# Find what is left
-set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "Before the %s ECO: WNS %.3f ns, hold %.3f ns" $mode $wns $hold]
-if {$wns >= 0 && $hold >= 0} {
-  puts "ECO: no setup or hold miss is left in $mode, the database passes unchanged"
-  write_stage $result
-  return
-}
-
 # Note every cell and its place before the edits
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+set rewired [list]
 
-# Repair slew, capacitance and timing on the routed database
-# Unchanged cells are locked, so that legalizing moves only new and resized ones.
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+if {$mode eq "clock"} {
+  # Bring the gated branches back to their arrivals on the extracted clock
+  # The routed tree spreads the branches wider than its estimate did. Each
+  # gate gains or loses buffers of its delay chain by the measured miss,
+  # edited in the database, so that the timer keeps the extracted parasitics
+  # of every other net.
+  set plan [branch_plan]
+  set branches [list]
+  dict for {name average} [branch_means [dict get $plan groups]] {
+    set gate [$block findInst $name]
+    if {$gate ne "NULL"} {
+      lappend branches [list $name [$gate findITerm CLK] $average [dict get $plan targets $name]]
+    }
+  }
+
+  # Bring the divided and pclk trees to the core's arrival in shift too
+  # There they hang from the scan input of their multiplexer, so their
+  # registers arrive as in func, moved by the scan input's arrival less the
+  # functional input's.
+  foreach domain {rmii mii apb} {
+    set mux [clock_cell *u_clocks*u_mux_${domain}*]
+    set times [lmap sink [register_sinks [[$mux findITerm X] getNet]] {late_arrival $sink}]
+    set shift_mean [expr {[mean $times] - [late_arrival [$mux findITerm A0]] + [late_arrival [$mux findITerm A1]]}]
+    lappend branches [list "[$mux getName] in shift" [$mux findITerm A1] $shift_mean [dict get $plan core_target]]
+  }
+
+  set master [[ord::get_db] findMaster $balance_buffer]
+  set edits 0
+  foreach branch $branches {
+    lassign $branch name clock_pin average target
+    set miss [expr {$target - $average}]
+    set count [expr {int(abs($miss) / $balance_step + 0.5)}]
+    if {abs($miss) <= $balance_tolerance / 2 || $count == 0} {
+      continue
+    }
+    lassign [[$clock_pin getInst] getLocation] x y
+    set done 0
+    for {set i 0} {$i < $count} {incr i} {
+      set net [$clock_pin getNet]
+      if {$miss > 0} {
+        set buffer [odb::dbInst_create $block $master clock_branch_eco_${edits}_$i]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block clock_branch_eco_net_${edits}_$i]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        foreach supply {VDD VSS} {
+          [$buffer findITerm $supply] connect [$block findNet $supply]
+        }
+        $clock_pin disconnect
+        $clock_pin connect $output
+        lappend rewired $net
+      } else {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clock_branch_delay* [[$driver getInst] getName]] || [llength [$net getITerms]] != 2} {
+          break
+        }
+        set buffer [$driver getInst]
+        set upstream [[$buffer findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $upstream
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        lappend rewired $upstream
+      }
+      incr done
+    }
+    puts [format "Branch %s: mean %.3f ns, target %.3f ns, %s %d buffers" $name $average \
+      $target [expr {$miss > 0 ? "added" : "removed"}] $done]
+    incr edits
+  }
+  if {$edits == 0} {
+    puts "ECO: every branch is within its target, the database passes unchanged"
+    write_stage $result
+    return
+  }
+  remove_fillers
+  global_route -start_incremental
+} else {
+  # Find what is left
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "Before the %s ECO: WNS %.3f ns, hold %.3f ns" $mode $wns $hold]
+  if {$wns >= 0 && $hold >= 0} {
+    puts "ECO: no setup or hold miss is left in $mode, the database passes unchanged"
+    write_stage $result
+    return
+  }
+
+  # Repair slew, capacitance and timing on the routed database
+  # Unchanged cells are locked, so that legalizing moves only new and resized ones.
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $eco_cap_margin
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+}
 set locked [list]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -85,6 +167,11 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
       }
     }
+  }
+}
+foreach net $rewired {
+  if {![catch {$net getName} name]} {
+    dict set touched $name $net
   }
 }
 dict for {name net} $touched {
