@@ -43,6 +43,7 @@ set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_rounds 4
 set route_repair_rounds 3
+set route_retries 12
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_layers {Metal2 Metal5}
 
@@ -468,12 +469,13 @@ proc split_clock_fanout {nets} {
 # Route in detail on a routed database
 # After a database is read back, the router can stop on wires that it reads
 # as non-orthogonal at SRAM pins (DRT-1010), on nets that were not touched.
-# Those nets lose their wires and are routed again, up to three times.
+# It names a few dozen at a time, so those nets lose their wires and are
+# routed again, up to route_retries times.
 proc route_in_detail {drc_report} {
-  global reports
+  global reports route_retries
   set block [ord::get_db_block]
   set transcript $reports/detailed_route_transcript.txt
-  for {set attempt 0} {$attempt < 3} {incr attempt} {
+  for {set attempt 0} {$attempt < $route_retries} {incr attempt} {
     if {![catch {tee -file $transcript [list detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1]} message]} {
       return
     }
@@ -492,7 +494,7 @@ proc route_in_detail {drc_report} {
     }
     puts "Detailed route stopped on [llength $names] nets with non-orthogonal wires, which are routed again"
   }
-  error "detailed route stopped three times on non-orthogonal wires"
+  error "detailed route stopped $route_retries times on non-orthogonal wires"
 }
 
 # Put diodes on the routed nets that break the antenna rule and route again,
