@@ -469,8 +469,8 @@ proc split_clock_fanout {nets} {
 # Route in detail on a routed database
 # After a database is read back, the router can stop on wires that it reads
 # as non-orthogonal at SRAM pins (DRT-1010), on nets that were not touched.
-# It names a few dozen at a time, so those nets lose their wires and are
-# routed again, up to route_retries times.
+# It names a few dozen at a time, so those nets and every other net on an
+# SRAM pin lose their wires and are routed again, up to route_retries times.
 proc route_in_detail {drc_report} {
   global reports route_retries
   set block [ord::get_db_block]
@@ -486,6 +486,17 @@ proc route_in_detail {drc_report} {
     if {[llength $names] == 0} {
       error "detailed route stopped: $message"
     }
+
+    # Take every net on an SRAM pin, where the router names them a few dozen at a time
+    foreach inst [find_macros *] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend names [$net getName]
+        }
+      }
+    }
+    set names [lsort -unique $names]
     foreach name $names {
       set net [$block findNet $name]
       if {$net ne "NULL" && [$net getWire] ne "NULL"} {
