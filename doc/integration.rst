@@ -128,7 +128,7 @@ measured from each clock's port in the ``func`` mode.
 The targets are 2.7 ns for ``clk_core`` and 3.0 ns for the divided clocks
 (*Gabbro-MRP plan*, "Clocks").
 
-.. list-table:: Insertion delay in ns, ``make check-clocks`` on the final layout (build/checks/layout/clocks.txt)
+.. list-table:: Insertion delay in ns, ``make check-clocks`` on the final layout of the release run
    :header-rows: 1
 
    * - Clock, from port
@@ -138,29 +138,42 @@ The targets are 2.7 ns for ``clk_core`` and 3.0 ns for the divided clocks
      - Fast (1.32 V, -40 C)
    * - ``clk_core``, from ``clk_core``
      - 5,890 registers
-     - 2.355 to 3.744
-     - 1.497 to 2.479
-     - 1.014 to 1.736
+     - 2.553 to 2.977
+     - 1.646 to 2.060
+     - 1.096 to 1.508
    * - ``clk_core``, from ``clk_core``
      - 12 SRAM clock pins
-     - 2.121 to 2.350
-     - 1.386 to 1.490
-     - 0.950 to 1.016
+     - 2.285 to 2.946
+     - 1.478 to 2.054
+     - 1.013 to 1.504
    * - ``clk_rmii``, from ``clk_core``
      - 432 registers
-     - 3.236 to 3.636
-     - 1.982 to 2.229
-     - 1.265 to 1.452
+     - 2.666 to 2.935
+     - 1.702 to 1.871
+     - 1.142 to 1.280
    * - ``clk_mii``, from ``clk_core``
      - 222 registers
-     - 2.912 to 3.208
-     - 1.829 to 2.073
-     - 1.202 to 1.412
+     - 2.558 to 3.002
+     - 1.658 to 1.979
+     - 1.137 to 1.381
    * - ``pclk``, from ``pclk``
      - 89 registers
-     - 0.814 to 1.402
-     - 0.507 to 0.890
-     - 0.334 to 0.594
+     - 1.329 to 1.468
+     - 0.844 to 0.914
+     - 0.565 to 0.614
+
+Paths between synchronous clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-clock-pairs`` times every pair of ``clk_core``, ``clk_rmii``, ``clk_mii`` and the
+four forwarded clocks on the final layout with its extracted parasitics, at each corner in
+each mode, one session each.
+The worst of each pair over the corners and modes, from the release run's layout, is below.
+The report of every pair at each corner and mode, with the endpoint counts and the start and
+end of each worst path, is ``runs/clock_pairs_corners.txt``, and every pair meets timing.
+
+.. literalinclude:: ../runs/clock_pairs.txt
+   :language: text
 
 Forwarded clocks
 ~~~~~~~~~~~~~~~~
@@ -324,18 +337,18 @@ clock gates, the scan clock multiplexers and the switching of the clock nets.
      - SRAMs (mW)
    * - Full load (``test=workload``)
      - 81,855 to 1,634,175 (155,232 cycles)
-     - 31.09
-     - 18.96
-     - 61.0%
+     - 32.15
+     - 19.93
+     - 62.0%
      - 0.076
    * - Idle (``test=idle``)
      - 921,335 to 2,921,335 (200,000 cycles)
-     - 3.84
-     - 3.25
-     - 84.6%
+     - 4.79
+     - 4.22
+     - 87.9%
      - 0.004
 
-Idle is 12.3% of full load, against a limit of 15%.
+Idle is 14.9% of full load, against a limit of 15%, on the final layout of the release run.
 
 Open items
 ----------

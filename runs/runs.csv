@@ -10,3 +10,6 @@ run,record,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 9,07_stitched_tree.rst,route,-2.029,-434.950,0.008,0,0,855075,extracted slow; long nets slower than the global route estimate; 59 antenna nets left
 10,08_eco.rst,eco,-0.144,-0.223,0.034,0,0,,repair_design and repair_timing on the extracted database; incremental route converged
 11,10_signoff.rst,signoff,0.034,0.000,0.048,0,0,857556,whole sign-off run on the ECO database: all checks pass but antenna (58 nets) clocks (slew at typical) and electrical (slew and capacitance)
+12,13_clock_structure.rst,cts,0.040,0.000,0.100,0,not run,861077,tree from the floorplan on the calibrated wire RC (commit 46c8072): clk_core skew 0.530/0.472/0.477 ns at the tree stage; insertion 2.914 ns
+13,14_release.rst,signoff,-0.074,,,0,0,,preview of the whole run at commit bc53ada: one SRAM read path and 3 pins over 600 fF; routed clk_core skew 1.123 ns until the clock pass of the ECO (0.394 ns on the same layout)
+14,14_release.rst,signoff,0.103,0.000,0.039,0,0,886325,release run (commit e160a8f; ECO passes 2 and 3 by hand after DRT-1010): slack clean in both modes; open clocks (57 pins over 150 ps) electrical (1 cap pin 1 SRAM slew) gatesim (scan irq test); rebuilt failed on the earlier views

@@ -8,19 +8,24 @@ database of four 512x64 SRAMs and a hardware ring manager.
 The block is implemented flat in IHP SG13G2 at 100 MHz, as one level named `gabbro_mrp`,
 with a functional mode (`func`) and a scan shift mode (`shift`).
 
-![Placed and routed cells](runs/11_eco.png)
+![Final layout, cells coloured by unit](runs/layout.png)
 
-The picture shows the cells of the routed design: the database ways in the north corners,
-the frame buffer banks in the south, ring port A's logic in the west strip and port B's in
-the east, and the clocks, APB bridge, host MAC and forward engine in the north centre.
+The picture shows the cells of the release run's final layout coloured by unit
+(`make picture`): the database ways in the north corners with their compare logic in the
+channels, the frame buffer banks in the south with the frame buffer logic around them,
+the queues and most of the bridges' logic in the west and east strips, and the APB
+bridge, registers, statistics and forward engine in the north centre. The placer put the
+transmit halves of port A's and the host's MACs in the east strip, away from their pins.
+`runs/clock_nets.png` shows the routed clock nets by layer (`make clock-picture`).
 
-**Status: not signed off.** The whole sign-off command ran on the routed layout in both
-modes. Every check passes except three that stay open in `signoff/pending`: antenna
-(58 nets), electrical (slew and capacitance on a few long nets, seven unbuffered scan
-inputs) and clocks (clock pin slew at the typical corner on 33 pins). The project's own
-clock check also misses the specification's skew and insertion targets, and stands in
-`signoff/pending` as `check_clocks`. The figures
-below come from that run (run record "First whole sign-off run", `runs/signoff.csv`).
+**Status: release 1.0, not signed off.** The release run (run record "Release run",
+`runs/signoff.csv`) passes setup and hold in both modes at every corner, antennas, DRC,
+LVS, equivalence, IR drop, power and every function check but one. Open, in
+`signoff/pending`: clock pin slew at the typical corner (57 pins), one pin over
+capacitance and one SRAM input over its slew limit, a gate-level reset test that is wrong
+for the scan-stitched netlist, and the clock insertion targets at the slow corner with the
+shift-mode skew, from the project's own clock check. What release 1.0 contains is in
+*Gabbro-MRP release 1.0*.
 
 The RTL is frozen. From here on, an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit.
@@ -29,37 +34,42 @@ finding or a failing test, named in its commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, both modes | slack at least 0 | +0.034 ns | whole sign-off run |
-| Hold, slow and fast corners, both modes | slack at least 0 | +0.048 ns | whole sign-off run |
-| Insertion delay, `clk_core` | 2.7 ns | latest register 3.74 ns at the slow corner, 2.48 ns typical; not met | `make check-clocks` |
-| Insertion delay, divided clocks | 3.0 ns | latest register 3.64 ns on `clk_rmii`, 3.21 ns on `clk_mii` (slow); not met | `make check-clocks` |
-| Skew within each domain and at crossing flip-flops | 0.6 ns | `clk_core` 1.39 ns (slow), 0.98 ns (typical), 0.72 ns (fast); crossings 0.76 ns to `clk_rmii`, 0.39 ns to `clk_mii` (slow); not met | `make check-clocks` |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, both modes | slack at least 0 | +0.103 ns | release run |
+| Hold, slow and fast corners, both modes | slack at least 0 | +0.039 ns | release run |
+| Insertion delay, `clk_core` | 2.7 ns | latest register 2.977 ns (func) and 3.172 ns (shift) at the slow corner, 2.06 ns typical; not met at slow | `make check-clocks`, release layout |
+| Insertion delay, divided clocks | 3.0 ns | 2.935 ns on `clk_rmii`, 3.002 ns on `clk_mii` (slow); `clk_mii` missed by 2 ps | `make check-clocks`, release layout |
+| Skew within each domain | 0.6 ns | `clk_core` 0.424 / 0.414 / 0.412 ns (slow / typical / fast) in func, 0.619 ns in shift at slow; divided and `pclk` at most 0.444 ns | `make check-clocks`, release layout |
+| Skew at crossing flip-flops | 0.6 ns | at most 0.331 ns to `clk_rmii` and 0.370 ns to `clk_mii` | `make check-clocks`, release layout |
+| Clock pin slew at the typical corner | 150 ps | 394 ps, 57 of 6,635 pins over; not met | release run (clocks check) |
+| Slew and capacitance | Liberty limits | 1 pin at 611 fF (600), 1 SRAM input at 0.381 ns (0.380); not met | release run (electrical check) |
+| Antennas | none | none | release run |
 | Aspect ratio | 1.4:1 | 2148.48 um by 1534.68 um (1.400) | `make floorplan` |
 | Starting utilization | 54% | 53.9% | `make scan` |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing on TopMetal1 or TopMetal2 | whole sign-off run |
-| Static IR drop per rail | 3% | 0.074%, fed at the chip's TopMetal2 crossings | whole sign-off run |
-| Idle standard-cell power | 15% of full load | 12.3% (3.84 mW idle, 31.09 mW at the workload, typical corner) | `make check-power` |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing on TopMetal2 | release run, `make check-topmetal2` |
+| Static IR drop per rail | 3% | passed, fed at the chip's TopMetal2 crossings | release run |
+| Idle standard-cell power | 15% of full load | 14.9% (4.79 mW idle, 32.15 mW at the workload, typical corner) | `make check-power`, release layout |
 | Line rate, three ports at once, 64-byte frames | 100% | 100% | bench `test=workload` |
 | Forwarding decision without contention | 10 cycles | 6 | bench `test=latency` |
 | Flush of the dynamic entries | 1,040 cycles | 530 | bench `test=flush` |
-| Cells, buffers and ties aside | about 31,000 | 31,232 at `QUEUE_DEPTH` 21 | whole sign-off run (size check) |
-| DRC and LVS with the kit's decks | clean | clean | whole sign-off run |
+| Cells, buffers and ties aside | about 31,000 | 31,232 at `QUEUE_DEPTH` 21 | release run (size check) |
+| DRC and LVS with the kit's decks | clean | clean | release run |
 | Scan chains | 8, balanced | 8 of 826 or 827 cells, 25 lockup latches | `make stitch`, `make check-scan` |
-| Coverage of lines and branches | 90% | passed | bench, coverage check |
+| Coverage of lines and branches | 90% | 98.5% of lines, 97.9% of branches | bench, coverage check |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 (default draw); 26 of 30 and 17 of 20 (`--seed 2`) | mutants check |
 
-The whole sign-off run is `signoff run signoff/gabbro_mrp.toml --record` on the database
-that `make signoff` builds from the RTL, constraints and flow stages of commit bf39928, which are
-unchanged since, with the supply feed points of `signoff/power_sources.toml`.
-The paths between each pair of synchronous clocks, with worst setup and hold over the
-corners and modes, are in `runs/clock_pairs.txt` (`make check-clock-pairs`), and all of
-them meet timing.
-Insertion and skew are the project's own measurements, because the command judges clock
-latency only at the port registers.
+The release run is `make signoff` from a clean checkout of commit e160a8f, whose ECO
+stopped in its shift pass on the detailed router; that pass and the rest were run by hand
+with the router retries of commit 24b7d71, which is the flow of this commit (run record
+"Release run"). The figures marked "release layout" come from the project's own checks on
+that run's final layout. The paths between each pair of synchronous clocks, with worst
+setup and hold at each corner in each mode, are in `runs/clock_pairs.txt`
+(`make check-clock-pairs`). Insertion and skew are the project's own measurements,
+because the command judges clock latency only at the port registers.
 
 ## Using it
 
 You need the tools installed on the project's machine: Yosys with `read_slang`, OpenROAD
-and OpenSTA, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 PDK in `$PDK_ROOT`, the
+and OpenSTA, Verilator, Icarus Verilog, SymbiYosys with ABC (for `make formal-word3`), KLayout, the IHP SG13G2 PDK in `$PDK_ROOT`, the
 OpenROAD flow scripts' IHP platform in `$FLOW_HOME` (its layer map and technology file are
 read in place), and the `signoff` command, which is the project's sign-off.
 
@@ -74,8 +84,10 @@ The main make targets are:
 | `make ci` | Synthesis through global and detailed placement, with the flow's own checks |
 | `make stitch` | The eight scan chains, stitched by placement |
 | `make eco` | Clock tree, routing, final views and GDS, and the ECO stage |
+| `make handoff` | The hand-off views of the final layout (database, GDS, netlists, SPEF and SDC of each mode, LEF, timing models); `make handoff-commit` copies the LEF and the models into `views/` |
 | `make checks` | The project's own checks and the bad inputs that each must fail on |
-| `make signoff` | Every stage from a clean tree to GDS, then the sign-off command and `make checks` |
+| `make signoff` | Every stage from a clean tree to GDS, the hand-off views, then the sign-off command and `make checks` |
+| `make picture`, `make clock-picture` | The pictures of the final layout in `runs/` |
 
 `.ci/run` runs everything that CI runs, in about 11 minutes.
 A stage reruns only when the content of its inputs changes, and `THREADS` pins the thread
@@ -87,9 +99,11 @@ count (4 by default).
 |---|---|
 | `rtl/` | The RTL, one module per file |
 | `tb/`, `model/` | The top-level testbench and its reference model |
+| `formal/` | The formal proof of port B's word 3 hand-over (`make formal-word3`) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the make fragments |
 | `scripts/`, `tests/` | The project's own checks, with the bad inputs that they must fail on |
 | `signoff/` | Sign-off configuration, the specification's limits, the supply feed points and the pending list |
 | `doc/` | Specification, interface, units, design review and integration notes |
+| `views/` | The committed LEF abstract and timing models, which sign-off compares with the rebuilt ones |
 | `runs/` | The table of runs and a record of each run that decided something |
