@@ -162,6 +162,15 @@ The targets are 2.7 ns for ``clk_core`` and 3.0 ns for the divided clocks
      - 0.844 to 0.914
      - 0.565 to 0.614
 
+The phase of the forwarded clocks after reset is checked by ``make check-clock-phase``, a
+four-state simulation (Icarus) of the RTL.
+It releases ``por_n`` once, then asserts ``rst_n`` at each of 17 positions of the dividers and
+checks every high and low phase of the four forwarded clocks at their ports against the
+minimum of 10 ns (RMII) and 20 ns (MII).
+On the RTL of this release it saw 1,144 phases of each RMII clock and 573 of each MII clock,
+all exactly 10 ns or 20 ns, with no error.
+It was not run on the netlist of the final layout.
+
 Paths between synchronous clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
