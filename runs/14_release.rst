@@ -111,6 +111,8 @@ Figures
      - not built
      - within 19 ps at the slow corner (``scan_out[2]``, clock to output)
 
-The clock figures are ``make check-clocks`` on the final layout with its extracted
-parasitics. The idle share rose from 12.3% to 14.9% because the balance buffers ahead of
+``make checks`` on the same build ended ``checks: 19 passed, 1 failed``, the failure being
+``check-clocks`` (insertion at the slow corner and the shift skew, listed in
+``signoff/pending``). The clock figures are ``make check-clocks`` on the final layout with its
+extracted parasitics. The idle share rose from 12.3% to 14.9% because the balance buffers ahead of
 the gates run whenever ``clk_core`` does, and it is now close to its 15% limit.
