@@ -1959,7 +1959,8 @@ module gabbro_mrp_tb;
 
   // In scan mode every domain runs on clk_core and the resets come from rst_n
   // and presetn alone. The forwarded clocks are then clk_core itself, and por_n
-  // must leave every output as it is.
+  // must leave every output as it is. scan_en stays low, because in the
+  // netlist it shifts the stitched chains at every clk_core edge below.
   task automatic scan_mode_resets();
     logic [2:0] enables;
     logic [7:0] data;
@@ -1989,7 +1990,6 @@ module gabbro_mrp_tb;
     clock_check = 1'b0;
     model.forget();
     scan_mode = 1'b1;
-    scan_en = 1'b1;
     enables = {mii_rx_dv, rmii_b_tx_en, rmii_a_tx_en};
     data = {mii_rxd, rmii_b_txd, rmii_a_txd};
 
@@ -2042,7 +2042,6 @@ module gabbro_mrp_tb;
     // leave scan mode with both resets held
     @(negedge clk_core);
     #(1ns);
-    scan_en = 1'b0;
     scan_mode = 1'b0;
     cycles(RESET_CYCLES);
     if (rmii_a_ref_clk || rmii_b_ref_clk || mii_tx_clk || mii_rx_clk)
