@@ -86,12 +86,16 @@ $(BUILD)/11_eco.odb: $(BUILD)/11_eco.stamp
 
 # Rebuild every stage and the hand-off views from a clean tree, then judge the result
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-# Sign-off and the project's own checks both run, and either one failing fails the target.
+# Sign-off and the project's own checks run side by side on the same build, and
+# either one failing fails the target. The checks' transcript is printed after
+# the sign-off verdict.
 signoff:
 	rm -rf $(BUILD) build/signoff/$(DESIGN)
 	$(MAKE) $(BUILD)/11_eco.odb
 	$(MAKE) handoff
 	@status=0; \
+	$(MAKE) --no-print-directory checks > $(BUILD)/logs/checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) checks || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/logs/checks.log; \
 	exit $$status
