@@ -27,6 +27,7 @@ set balance_buffer sg13g2_buf_4
 set balance_step 0.12
 set balance_tolerance 0.12
 set balance_percentile 0.9
+set balance_rounds 3
 set bridge_offset 0.15
 set fast_window 0.55
 
@@ -37,6 +38,10 @@ set slew_margin 20
 set cap_margin 15
 # The ECO's diodes come after its repair and add to the nets' load.
 set eco_cap_margin 25
+# Drivers within a tenth of a slew or capacitance limit on the extracted
+# route are sized up in the ECO.
+set electrical_fraction 0.1
+set electrical_buffer sg13g2_buf_4
 
 # Routing
 set antenna_cell sg13g2_antennanp
@@ -506,6 +511,63 @@ proc route_in_detail {drc_report} {
     puts "Detailed route stopped on [llength $names] nets with non-orthogonal wires, which are routed again"
   }
   error "detailed route stopped $route_retries times on non-orthogonal wires"
+}
+
+# Pins within a fraction of their slew or capacitance limit, as {pin limit
+# value} from the timer's own report
+proc pins_near_limits {fraction} {
+  global reports
+  set report $reports/electrical_near_limits.txt
+  report_check_types -max_slew -max_capacitance -max_count 500 -digits 4 -no_line_splits > $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set pins [list]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)$} $line -> pin limit value slack]} {
+      if {$slack < $fraction * $limit} {
+        lappend pins [list $pin $limit $value]
+      }
+    } elseif {[regexp {\((MET|VIOLATED)\)} $line]} {
+      error "unread line in the slew and capacitance report: $line"
+    }
+  }
+  return $pins
+}
+
+# Pins near their slew or capacitance limit, each as a dict of the pin, its
+# driver, whether the pin is a load, and a note. A pin driven by a macro or a
+# port is only reported.
+proc near_limit_pins {fraction} {
+  set block [ord::get_db_block]
+  set found [list]
+  foreach entry [pins_near_limits $fraction] {
+    lassign $entry name limit value
+    set slash [string last / $name]
+    if {$slash < 0} {
+      puts "Near limit at port $name: $value against $limit, left as it is"
+      continue
+    }
+    # The database keeps the brackets of a bus bit in a flat name escaped.
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "no instance $inst_name in the database, named by the slew and capacitance report"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    set load [expr {![$iterm isOutputSignal]}]
+    set source [expr {$load ? [[$iterm getNet] getFirstOutput] : $iterm}]
+    if {$source eq "NULL" || [[[$source getInst] getMaster] isBlock]} {
+      puts "Near limit at $name: $value against $limit, driven by a macro or a port, left as it is"
+      continue
+    }
+    lappend found [dict create pin $name iterm $iterm load $load driver [[$source getInst] getName] \
+      note "$name ($value against $limit)"]
+  }
+  return $found
 }
 
 # Put diodes on the routed nets that break the antenna rule and route again,

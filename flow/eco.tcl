@@ -39,81 +39,75 @@ set_dont_use $dont_use_cells
 # Note every cell and its place before the edits
 set before [dict create]
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_cells} {
+    continue
+  }
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 set rewired [list]
 
+# Add or remove buffers of a branch's delay chain ahead of its clock pin by
+# the branch's miss, edited in the database, so that the timer keeps the
+# extracted parasitics of every other net. Returns 1 if the branch changed.
+proc pad_branch {name clock_pin average target} {
+  global balance_buffer balance_step balance_tolerance rewired
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $balance_buffer]
+  set miss [expr {$target - $average}]
+  set count [expr {int(abs($miss) / $balance_step + 0.5)}]
+  if {abs($miss) <= $balance_tolerance / 2 || $count == 0} {
+    return 0
+  }
+  lassign [[$clock_pin getInst] getLocation] x y
+  set prefix clock_branch_eco_[regsub -all {[^A-Za-z0-9]+} $name _]
+  set done 0
+  for {set i 0} {$i < $count} {incr i} {
+    set net [$clock_pin getNet]
+    if {$miss > 0} {
+      set buffer [odb::dbInst_create $block $master ${prefix}_$i]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block ${prefix}_net_$i]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      foreach supply {VDD VSS} {
+        [$buffer findITerm $supply] connect [$block findNet $supply]
+      }
+      $clock_pin disconnect
+      $clock_pin connect $output
+      lappend rewired $net
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match clock_branch_* [[$driver getInst] getName]] || [llength [$net getITerms]] != 2} {
+        break
+      }
+      set buffer [$driver getInst]
+      set upstream [[$buffer findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $upstream
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      lappend rewired $upstream
+    }
+    incr done
+  }
+  puts [format "Branch %s: mean %.3f ns, target %.3f ns, %s %d buffers" $name $average \
+    $target [expr {$miss > 0 ? "added" : "removed"}] $done]
+  return [expr {$done > 0}]
+}
+
 if {$mode eq "clock"} {
   # Bring the gated branches back to their arrivals on the extracted clock
   # The routed tree spreads the branches wider than its estimate did. Each
-  # gate gains or loses buffers of its delay chain by the measured miss,
-  # edited in the database, so that the timer keeps the extracted parasitics
-  # of every other net.
+  # gate gains or loses buffers of its delay chain by the measured miss.
   set plan [branch_plan]
-  set branches [list]
+  set edits 0
   dict for {name average} [branch_means [dict get $plan groups]] {
     set gate [$block findInst $name]
     if {$gate ne "NULL"} {
-      lappend branches [list $name [$gate findITerm CLK] $average [dict get $plan targets $name]]
+      incr edits [pad_branch $name [$gate findITerm CLK] $average [dict get $plan targets $name]]
     }
-  }
-
-  # Bring the divided and pclk trees to the core's arrival in shift too
-  # There they hang from the scan input of their multiplexer, so their
-  # registers arrive as in func, moved by the scan input's arrival less the
-  # functional input's.
-  foreach domain {rmii mii apb} {
-    set mux [clock_cell *u_clocks*u_mux_${domain}*]
-    set times [lmap sink [register_sinks [[$mux findITerm X] getNet]] {late_arrival $sink}]
-    set shift_mean [expr {[mean $times] - [late_arrival [$mux findITerm A0]] + [late_arrival [$mux findITerm A1]]}]
-    lappend branches [list "[$mux getName] in shift" [$mux findITerm A1] $shift_mean [dict get $plan core_target]]
-  }
-
-  set master [[ord::get_db] findMaster $balance_buffer]
-  set edits 0
-  foreach branch $branches {
-    lassign $branch name clock_pin average target
-    set miss [expr {$target - $average}]
-    set count [expr {int(abs($miss) / $balance_step + 0.5)}]
-    if {abs($miss) <= $balance_tolerance / 2 || $count == 0} {
-      continue
-    }
-    lassign [[$clock_pin getInst] getLocation] x y
-    set done 0
-    for {set i 0} {$i < $count} {incr i} {
-      set net [$clock_pin getNet]
-      if {$miss > 0} {
-        set buffer [odb::dbInst_create $block $master clock_branch_eco_${edits}_$i]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set output [odb::dbNet_create $block clock_branch_eco_net_${edits}_$i]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $output
-        foreach supply {VDD VSS} {
-          [$buffer findITerm $supply] connect [$block findNet $supply]
-        }
-        $clock_pin disconnect
-        $clock_pin connect $output
-        lappend rewired $net
-      } else {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match clock_branch_delay* [[$driver getInst] getName]] || [llength [$net getITerms]] != 2} {
-          break
-        }
-        set buffer [$driver getInst]
-        set upstream [[$buffer findITerm A] getNet]
-        $clock_pin disconnect
-        $clock_pin connect $upstream
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        lappend rewired $upstream
-      }
-      incr done
-    }
-    puts [format "Branch %s: mean %.3f ns, target %.3f ns, %s %d buffers" $name $average \
-      $target [expr {$miss > 0 ? "added" : "removed"}] $done]
-    incr edits
   }
   if {$edits == 0} {
     puts "ECO: every branch is within its target, the database passes unchanged"
@@ -123,12 +117,37 @@ if {$mode eq "clock"} {
   remove_fillers
   global_route -start_incremental
 } else {
+  # Bring the divided and pclk trees to the core's arrival in shift
+  # There they hang from the scan input of their multiplexer. Their mean
+  # arrival is read in shift itself, after the clock pass has moved them in
+  # func, and their scan input gains or loses buffers by the miss. The
+  # arrivals are read again after each round, so that a buffer that moves a
+  # tree by more or less than the nominal step is corrected.
+  set edits 0
+  if {$mode eq "shift"} {
+    set target [dict get [branch_plan] core_target]
+    for {set round 0} {$round < $balance_rounds} {incr round} {
+      set moved 0
+      foreach domain {rmii mii apb} {
+        set mux [clock_cell *u_clocks*u_mux_${domain}*]
+        set times [lmap sink [register_sinks [[$mux findITerm X] getNet]] {late_arrival $sink}]
+        incr moved [pad_branch "[$mux getName] in shift, round $round" [$mux findITerm A1] [mean $times] $target]
+      }
+      incr edits $moved
+      if {$moved == 0} {
+        break
+      }
+    }
+  }
+
   # Find what is left
   set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "Before the %s ECO: WNS %.3f ns, hold %.3f ns" $mode $wns $hold]
-  if {$wns >= 0 && $hold >= 0} {
-    puts "ECO: no setup or hold miss is left in $mode, the database passes unchanged"
+  set near [llength [near_limit_pins $electrical_fraction]]
+  puts [format "Before the %s ECO: WNS %.3f ns, hold %.3f ns, %d pins near a slew or capacitance limit" \
+    $mode $wns $hold $near]
+  if {$edits == 0 && $wns >= 0 && $hold >= 0 && $near == 0} {
+    puts "ECO: no setup, hold or electrical miss is left in $mode, the database passes unchanged"
     write_stage $result
     return
   }
@@ -138,6 +157,44 @@ if {$mode eq "clock"} {
   remove_fillers
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin $eco_cap_margin
+
+  # Size up the drivers that repair_design leaves near a limit
+  # It judges a net by its own wire estimate, so a routed net that detours
+  # stays over its limit in the extracted parasitics. Where the driver has no
+  # larger size, a buffer at the load takes the long wire.
+  set sized [list]
+  set buffers 0
+  foreach entry [near_limit_pins $electrical_fraction] {
+    set driver [dict get $entry driver]
+    if {$driver in $sized} {
+      continue
+    }
+    set master [[[$block findInst $driver] getMaster] getName]
+    set larger ""
+    if {[regexp {^(.*_)([0-9]+)$} $master -> family drive]} {
+      foreach size {2 4 8 16} {
+        set candidate $family$size
+        if {$size > $drive && $candidate ni $dont_use_cells && [[ord::get_db] findMaster $candidate] ne "NULL"} {
+          set larger $candidate
+          break
+        }
+      }
+    }
+    if {$larger ne ""} {
+      replace_cell $driver $larger
+      lappend sized $driver
+      puts "Near limit at [dict get $entry note]: driver $driver sized from $master to $larger"
+    } elseif {[dict get $entry load]} {
+      lassign [[dict get $entry iterm] getAvgXY] found x y
+      insert_buffer -buffer_cell $electrical_buffer -load_pins [get_pins [dict get $entry pin]] \
+        -location [list [microns $x] [microns $y]] -buffer_name electrical_buffer_$buffers \
+        -net_name electrical_net_$buffers
+      puts "Near limit at [dict get $entry note]: driver $driver ($master) has no larger size, buffered at the pin"
+      incr buffers
+    } else {
+      puts "Near limit at [dict get $entry note]: driver $driver ($master) has no larger size"
+    }
+  }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
@@ -172,6 +229,24 @@ foreach inst [$block getInsts] {
 foreach net $rewired {
   if {![catch {$net getName} name]} {
     dict set touched $name $net
+  }
+}
+
+# Route the nets on SRAM pins and ports again as well
+# The detailed router misreads its own wires at those off-grid pins, once
+# read back from a database, as non-orthogonal (DRT-1010) and stops.
+foreach inst [find_macros *] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set touched [$net getName] $net
   }
 }
 dict for {name net} $touched {
