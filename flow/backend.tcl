@@ -27,7 +27,6 @@ set balance_buffer sg13g2_buf_4
 set balance_step 0.12
 set balance_tolerance 0.12
 set balance_percentile 0.9
-set balance_rounds 3
 set bridge_offset 0.15
 set fast_window 0.55
 

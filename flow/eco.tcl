@@ -117,26 +117,39 @@ if {$mode eq "clock"} {
   remove_fillers
   global_route -start_incremental
 } else {
-  # Bring the divided and pclk trees to the core's arrival in shift
-  # There they hang from the scan input of their multiplexer. Their mean
-  # arrival is read in shift itself, after the clock pass has moved them in
-  # func, and their scan input gains or loses buffers by the miss. The
-  # arrivals are read again after each round, so that a buffer that moves a
-  # tree by more or less than the nominal step is corrected.
+  # Centre the divided and pclk trees on the core's window in shift
+  # There they hang from the scan input of their multiplexer, and skew in
+  # shift spans every register, so each tree's window of arrivals, read in
+  # shift after the clock pass, is centred on the core registers' window by
+  # buffers ahead of that input. A tree's mean would not serve, because a few
+  # registers far out on a long wire stretch its window on one side only.
   set edits 0
   if {$mode eq "shift"} {
-    set target [dict get [branch_plan] core_target]
-    for {set round 0} {$round < $balance_rounds} {incr round} {
-      set moved 0
-      foreach domain {rmii mii apb} {
-        set mux [clock_cell *u_clocks*u_mux_${domain}*]
-        set times [lmap sink [register_sinks [[$mux findITerm X] getNet]] {late_arrival $sink}]
-        incr moved [pad_branch "[$mux getName] in shift, round $round" [$mux findITerm A1] [mean $times] $target]
+    set latencies [sink_latencies]
+    set windows [dict create]
+    set divided [dict create]
+    foreach domain {rmii mii apb} {
+      set mux [clock_cell *u_clocks*u_mux_${domain}*]
+      set pins [lmap sink [register_sinks [[$mux findITerm X] getNet]] {string map {\\ ""} [pin_name $sink]}]
+      foreach pin $pins {
+        dict set divided $pin 1
       }
-      incr edits $moved
-      if {$moved == 0} {
-        break
+      dict set windows $domain [latencies_of $latencies $pins]
+    }
+
+    # The dividers are clocked early by design and stay out of the window.
+    set core_times [list]
+    dict for {pin time} $latencies {
+      if {![dict exists $divided $pin] && ![string match u_clocks.* $pin]} {
+        lappend core_times $time
       }
+    }
+    set core_middle [expr {([tcl::mathfunc::min {*}$core_times] + [tcl::mathfunc::max {*}$core_times]) / 2}]
+    foreach domain {rmii mii apb} {
+      set times [dict get $windows $domain]
+      set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+      set mux [clock_cell *u_clocks*u_mux_${domain}*]
+      incr edits [pad_branch "[$mux getName] in shift, window centre" [$mux findITerm A1] $middle $core_middle]
     }
   }
 

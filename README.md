@@ -86,7 +86,7 @@ The main make targets are:
 | `make eco` | Clock tree, routing, final views and GDS, and the ECO stage |
 | `make handoff` | The hand-off views of the final layout (database, GDS, netlists, SPEF and SDC of each mode, LEF, timing models); `make handoff-commit` copies the LEF and the models into `views/` |
 | `make checks` | The project's own checks and the bad inputs that each must fail on |
-| `make signoff` | Every stage from a clean tree to GDS, the hand-off views, then the sign-off command and `make checks` |
+| `make signoff` | Every stage from a clean tree to GDS, the hand-off views, then the sign-off command and `make checks` side by side on that build |
 | `make picture`, `make clock-picture` | The pictures of the final layout in `runs/` |
 
 `.ci/run` runs everything that CI runs, in about 11 minutes.
