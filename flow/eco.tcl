@@ -137,10 +137,11 @@ if {$mode eq "clock"} {
       dict set windows $domain [latencies_of $latencies $pins]
     }
 
-    # The dividers are clocked early by design and stay out of the window.
+    # The dividers are clocked early by design and stay out of the window, and
+    # so do the lockup latches, whose rising clock the timer reads early.
     set core_times [list]
     dict for {pin time} $latencies {
-      if {![dict exists $divided $pin] && ![string match u_clocks.* $pin]} {
+      if {![dict exists $divided $pin] && ![string match u_clocks.* $pin] && [string match */CLK $pin]} {
         lappend core_times $time
       }
     }
