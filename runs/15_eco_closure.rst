@@ -58,8 +58,22 @@ core target, but skew in shift stayed over the limit:
 The window of ``clk_mii`` is lopsided. Two registers of the host MAC
 (``u_mac_h.u_receive.error_seen`` at 3.195 ns and ``u_mac_h.rx_er_seen`` at 3.066 ns)
 hang from long-wire repeaters 0.3 ns after the rest of their tree, which ends at
-2.896 ns. The shift pass now centres each tree's window on the core's window. Each pad
-buffer moved its tree by 0.15 to 0.16 ns once routed, against the nominal 0.12 ns.
+2.896 ns. The shift pass now centres each tree's window on the core registers' window
+(lockup latches left out, since the timer reads their rising clock up to 0.3 ns early).
+Each pad buffer moved its tree by 0.15 to 0.16 ns once routed, against the nominal
+0.12 ns. On the same clock pass's database:
+
+.. code-block:: text
+
+   Branch u_clocks.u_mux_rmii.u_cell in shift, window centre: mean 2.391 ns, target 2.768 ns, added 3 buffers
+   Branch u_clocks.u_mux_mii.u_cell in shift, window centre: mean 2.647 ns, target 2.768 ns, added 1 buffers
+   Branch u_clocks.u_mux_apb.u_cell in shift, window centre: mean 2.378 ns, target 2.768 ns, added 3 buffers
+
+   shift slow clk_core registers   6633   2.562   3.039   0.477  insertion 2.700, skew 0.600 FAIL
+   shift slow   under clk_mii tree  222   2.596   3.039   0.442
+
+Skew in shift is 0.477 ns, and only the insertion target fails there. The same two host
+MAC registers set the latest ``clk_mii`` register in func (3.012 ns against 3.0).
 
 Clock pin slew at the typical corner
 ------------------------------------
