@@ -52,6 +52,15 @@ define write_views
 	mv $(BUILD)/final.gds.part $(BUILD)/final.gds
 endef
 
+# Run a pass of the ECO, and once more at half the threads if it stops
+# The detailed router began one shift pass at 520,179 violations and stopped
+# on DRT-0206, every time with 8 threads, and routed the same database with 4.
+ECO_OPENROAD = /usr/bin/time -f %e -o $(BUILD)/logs/11_eco_$(1).seconds openroad -no_init -no_splash -exit flow/eco.tcl
+define eco_pass
+	ECO_MODE=$(1) $(ECO_OPENROAD) 2>&1 | tee $(BUILD)/logs/11_eco_$(1).log || \
+	  ECO_MODE=$(1) THREADS=$$(( ($(THREADS) + 1) / 2 )) $(ECO_OPENROAD) 2>&1 | tee $(BUILD)/logs/11_eco_$(1)_retry.log
+endef
+
 # The clock tree stage repairs hold in shift in a session of its own.
 $(BUILD)/8_cts.odb: $(BUILD)/8_cts.stamp
 	@mkdir -p $(BUILD)/logs
@@ -78,9 +87,9 @@ $(BUILD)/10_final.odb: $(BUILD)/10_final.stamp
 $(BUILD)/11_eco.odb: $(BUILD)/11_eco.stamp
 	@mkdir -p $(BUILD)/logs
 	@rm -f $(BUILD)/11_eco_clock_nominal.spef $(BUILD)/11_eco_shift_nominal.spef $(BUILD)/11_eco_nominal.spef
-	ECO_MODE=clock $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/11_eco_clock.log
-	ECO_MODE=shift openroad -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(BUILD)/logs/11_eco_shift.log
-	ECO_MODE=func openroad -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(BUILD)/logs/11_eco_func.log
+	$(call eco_pass,clock)
+	$(call eco_pass,shift)
+	$(call eco_pass,func)
 	@$(call stage_reports,11_eco)
 	$(call write_views,11_eco)
 
