@@ -82,14 +82,17 @@ $(BUILD)/10_final.odb: $(BUILD)/10_final.stamp
 	$(call write_views,10_final)
 
 # The ECO balances the clock branches on the extracted tree, then repairs
-# shift, then func, each in a session of its own, so that the last pass sees
-# the setup paths of the final route.
+# shift, then func, each in a session of its own, so that each pass sees the
+# extracted route of the one before. A closing func pass repairs what the
+# rerouted SRAM and port nets of the func pass moved, and reroutes only what
+# it changes.
 $(BUILD)/11_eco.odb: $(BUILD)/11_eco.stamp
 	@mkdir -p $(BUILD)/logs
-	@rm -f $(BUILD)/11_eco_clock_nominal.spef $(BUILD)/11_eco_shift_nominal.spef $(BUILD)/11_eco_nominal.spef
+	@rm -f $(BUILD)/11_eco_clock_nominal.spef $(BUILD)/11_eco_shift_nominal.spef $(BUILD)/11_eco_func_nominal.spef $(BUILD)/11_eco_nominal.spef
 	$(call eco_pass,clock)
 	$(call eco_pass,shift)
 	$(call eco_pass,func)
+	$(call eco_pass,closure)
 	@$(call stage_reports,11_eco)
 	$(call write_views,11_eco)
 

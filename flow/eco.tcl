@@ -1,8 +1,8 @@
 # Gabbro-MRP ECO on the routed database
 source flow/backend.tcl
 set mode $::env(ECO_MODE)
-set start [dict get {clock 10_final shift 11_eco_clock func 11_eco_shift} $mode]
-set result [dict get {clock 11_eco_clock shift 11_eco_shift func 11_eco} $mode]
+set start [dict get {clock 10_final shift 11_eco_clock func 11_eco_shift closure 11_eco_func} $mode]
+set result [dict get {clock 11_eco_clock shift 11_eco_shift func 11_eco_func closure 11_eco} $mode]
 load_corners $start
 set block [ord::get_db_block]
 
@@ -26,7 +26,7 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 
 # Read the mode's constraints on the built tree
 set ::scan_en_free 1
-set ::env(SDC) constraints/[expr {$mode eq "clock" ? "func" : $mode}].sdc
+set ::env(SDC) constraints/[dict get {clock func shift shift func func closure func} $mode].sdc
 read_constraints_propagated
 set forwarded [get_clocks {rmii_a_ref_clk rmii_b_ref_clk mii_tx_clk mii_rx_clk}]
 # Judged one corner at a time in the reports, see the clock tree stage.
@@ -248,8 +248,11 @@ foreach net $rewired {
 
 # Route the nets on SRAM pins and ports again as well
 # The detailed router misreads its own wires at those off-grid pins, once
-# read back from a database, as non-orthogonal (DRT-1010) and stops.
-foreach inst [find_macros *] {
+# read back from a database, as non-orthogonal (DRT-1010) and stops. The
+# closing pass leaves them, so that the extracted route that it repaired on
+# stays, and relies on the router's retries.
+set pin_nets [expr {$mode eq "closure" ? [list] : [find_macros *]}]
+foreach inst $pin_nets {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -257,7 +260,7 @@ foreach inst [find_macros *] {
     }
   }
 }
-foreach bterm [$block getBTerms] {
+foreach bterm [expr {$mode eq "closure" ? [list] : [$block getBTerms]}] {
   set net [$bterm getNet]
   if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
     dict set touched [$net getName] $net
