@@ -128,7 +128,7 @@ measured from each clock's port in the ``func`` mode.
 The targets are 2.7 ns for ``clk_core`` and 3.0 ns for the divided clocks
 (*Gabbro-MRP plan*, "Clocks").
 
-.. list-table:: Insertion delay in ns, ``make check-clocks`` on the final layout of the release run
+.. list-table:: Insertion delay in ns, ``make check-clocks`` on the final layout of the second release run
    :header-rows: 1
 
    * - Clock, from port
@@ -138,29 +138,29 @@ The targets are 2.7 ns for ``clk_core`` and 3.0 ns for the divided clocks
      - Fast (1.32 V, -40 C)
    * - ``clk_core``, from ``clk_core``
      - 5,890 registers
-     - 2.553 to 2.977
-     - 1.646 to 2.060
-     - 1.096 to 1.508
+     - 2.543 to 2.981
+     - 1.653 to 2.052
+     - 1.098 to 1.503
    * - ``clk_core``, from ``clk_core``
      - 12 SRAM clock pins
-     - 2.285 to 2.946
-     - 1.478 to 2.054
-     - 1.013 to 1.504
+     - 2.300 to 2.940
+     - 1.488 to 2.045
+     - 1.021 to 1.494
    * - ``clk_rmii``, from ``clk_core``
      - 432 registers
-     - 2.666 to 2.935
-     - 1.702 to 1.871
-     - 1.142 to 1.280
+     - 2.658 to 2.937
+     - 1.696 to 1.871
+     - 1.138 to 1.280
    * - ``clk_mii``, from ``clk_core``
      - 222 registers
-     - 2.558 to 3.002
-     - 1.658 to 1.979
-     - 1.137 to 1.381
+     - 2.568 to 3.010
+     - 1.663 to 1.983
+     - 1.139 to 1.383
    * - ``pclk``, from ``pclk``
      - 89 registers
-     - 1.329 to 1.468
-     - 0.844 to 0.914
-     - 0.565 to 0.614
+     - 1.321 to 1.459
+     - 0.840 to 0.910
+     - 0.562 to 0.611
 
 The phase of the forwarded clocks after reset is checked by ``make check-clock-phase``, a
 four-state simulation (Icarus) of the RTL.
@@ -346,18 +346,19 @@ clock gates, the scan clock multiplexers and the switching of the clock nets.
      - SRAMs (mW)
    * - Full load (``test=workload``)
      - 81,855 to 1,634,175 (155,232 cycles)
-     - 32.15
-     - 19.93
-     - 62.0%
+     - 32.06
+     - 19.92
+     - 62.1%
      - 0.076
    * - Idle (``test=idle``)
      - 921,335 to 2,921,335 (200,000 cycles)
-     - 4.79
-     - 4.22
-     - 87.9%
+     - 4.78
+     - 4.21
+     - 88.0%
      - 0.004
 
-Idle is 14.9% of full load, against a limit of 15%, on the final layout of the release run.
+Idle is 14.9% of full load, against a limit of 15%, on the final layout of the second release
+run.
 
 Open items
 ----------

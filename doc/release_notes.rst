@@ -52,14 +52,22 @@ Changes since the first whole sign-off run
 - ``make handoff`` writes the hand-off views, ``make handoff-compare`` checks the timing
   models against the block, and ``make check-clock-pairs`` reports every pair of synchronous
   clocks at each corner in each mode.
+- The ECO stage sizes up the drivers of pins near a slew or capacitance limit on the
+  extracted route, centres the divided and ``pclk`` trees on the core's window of arrivals
+  in shift, reroutes the SRAM and port nets that the detailed router misreads, ends with a
+  closing func pass, and retries a pass at half the threads when the router stops (run
+  records "ECO closure on the release layout" and "Second release run").
+- The bench's scan-mode reset test holds ``scan_en`` low, so that the stitched chains keep
+  their state in the netlist.
 
 Verdict and open items
 ----------------------
 
-The release run (run record "Release run") ends with ``SIGNOFF FAIL``, not signed off.
-Setup and hold pass in both modes at every corner, and so do antennas, DRC, LVS,
-equivalence with the synthesized netlist and the RTL, IR drop, power, the bench, coverage
-and mutants.
+The second release run (run record "Second release run") ends with VERDICT_LINE, not
+signed off.
+Setup and hold pass in both modes at every corner, and so do slew and capacitance,
+antennas, DRC, LVS, equivalence with the synthesized netlist and the RTL, IR drop, power,
+the bench on the RTL and on both netlists, coverage and mutants.
 These stay open, each in ``signoff/pending`` with its figure:
 
 .. list-table::
@@ -69,24 +77,16 @@ These stay open, each in ``signoff/pending`` with its figure:
      - Figure
      - Cause
    * - Clock pin slew at the typical corner
-     - 394 ps against 150 on 57 of 6,635 pins
-     - leaf nets whose registers the placer spread wider than a leaf cluster
-   * - Slew and capacitance
-     - 1 pin at 611 fF against 600, 1 SRAM input at 0.381 ns against 0.380
-     - the ECO's antenna diodes come after its repair
-   * - Gate-level simulation of the reset runs
-     - fails on the final netlist only
-     - the bench checks ``irq`` across clock edges with ``scan_en`` high, which shifts the
-       stitched chains
+     - 393 ps against 150 on 57 of 6,635 pins
+     - leaf nets whose few registers the placer spread up to 1,200 um apart; five splits of
+       them broke the skew limit
    * - Clock insertion at the slow corner
-     - ``clk_core`` 2.977 ns in func and 3.172 ns in shift against 2.7, ``clk_mii`` 3.002 ns
-       against 3.0
-     - the far regions reach about 2.6 ns before balancing (*Gabbro-MRP plan*, "Clock tree")
-   * - ``clk_core`` skew in shift at the slow corner
-     - 0.619 ns against 0.6
-     - the scan taps of the divided trees move in steps of one buffer
+     - ``clk_core`` 2.981 ns in func and 3.040 ns in shift against 2.7, ``clk_mii``
+       3.010 ns against 3.0
+     - the far regions reach about 2.6 ns before balancing (*Gabbro-MRP plan*, "Clock
+       tree"), and two host MAC registers sit behind long-wire repeaters
 
-The committed views (``views/``) are those of the release run. The run itself compared the
-views of the earlier layout and failed its rebuilt check, so the new views have not been
-compared by a run yet.
+The committed views (``views/``) are those of the second release run. The run itself
+compared the views of the first release run and failed its rebuilt check, and
+``signoff run --only rebuilt`` on the same build then passed with the new views.
 The idle power is 14.9% of full load, within its 15% limit but close to it.

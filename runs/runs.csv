@@ -13,3 +13,6 @@ run,record,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 12,13_clock_structure.rst,cts,0.040,0.000,0.100,0,not run,861077,tree from the floorplan on the calibrated wire RC (commit 46c8072): clk_core skew 0.530/0.472/0.477 ns at the tree stage; insertion 2.914 ns
 13,14_release.rst,signoff,-0.074,,,0,0,,preview of the whole run at commit bc53ada: one SRAM read path and 3 pins over 600 fF; routed clk_core skew 1.123 ns until the clock pass of the ECO (0.394 ns on the same layout)
 14,14_release.rst,signoff,0.103,0.000,0.039,0,0,886325,release run (commit e160a8f; ECO passes 2 and 3 by hand after DRT-1010): slack clean in both modes; open clocks (57 pins over 150 ps) electrical (1 cap pin 1 SRAM slew) gatesim (scan irq test); rebuilt failed on the earlier views
+15,15_eco_closure.rst,eco,,,,0,,,ECO passes tried on the first release run's databases: driver sizing near slew and capacitance limits (electrical then passed); shift skew 0.632 ns with mean-based scan taps and 0.477 ns with window-centred ones; two leaf splits for clock pin slew broke skew (0.687 and 0.654 ns)
+16,16_release_respin.rst,signoff,-0.019,-0.019,,0,,,second release run (commit 40c58bc): shift and func ECO passes stopped on DRT-0206 with 8 threads and were rerun with 4; setup missed on one SRAM address path after the func pass rerouted the SRAM nets
+17,16_release_respin.rst,signoff,0.147,0.000,0.036,0,0,886390,second release run after the closing func pass: slack electrical antenna DRC LVS and gatesim pass; open clocks (57 pins over 150 ps) and the insertion targets of make check-clocks
