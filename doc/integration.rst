@@ -177,7 +177,8 @@ Paths between synchronous clocks
 ``make check-clock-pairs`` times every pair of ``clk_core``, ``clk_rmii``, ``clk_mii`` and the
 four forwarded clocks on the final layout with its extracted parasitics, at each corner in
 each mode, one session each.
-The worst of each pair over the corners and modes, from the release run's layout, is below.
+The worst of each pair over the corners and modes, from the second release run's layout, is
+below.
 The report of every pair at each corner and mode, with the endpoint counts and the start and
 end of each worst path, is ``runs/clock_pairs_corners.txt``, and every pair meets timing.
 

@@ -367,6 +367,9 @@ Lockup latches and SRAM clock pins are sinks of their branch, and the SRAM taps 
 clocks' taps go in before the balancing, so that their load is counted.
 In shift the divided and ``pclk`` trees hang from taps on the scan inputs of their multiplexers
 that bring their registers to the core's arrival.
+After routing, the ECO stage balances the gated branches again on the extracted tree, and its
+shift pass centres each divided and ``pclk`` tree's window of register arrivals on the core's
+window with buffers ahead of those scan inputs, because skew in shift spans every register.
 
 The budget below is at the slow corner with the 5% derate, for the registers furthest from the
 entry (the south-west and south-east corners, about 1.9 mm away).

@@ -43,7 +43,7 @@ finding or a failing test, named in its commit.
 | Antennas | none | none | second release run |
 | Aspect ratio | 1.4:1 | 2148.48 um by 1534.68 um (1.400) | `make floorplan` |
 | Starting utilization | 54% | 53.9% | `make scan` |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing on TopMetal2 | release run, `make check-topmetal2` |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing on TopMetal2 | second release run, `make check-topmetal2` |
 | Static IR drop per rail | 3% | passed, fed at the chip's TopMetal2 crossings | second release run |
 | Idle standard-cell power | 15% of full load | 14.9% (idle and full load in the integration notes, typical corner) | `make check-power`, second release layout |
 | Line rate, three ports at once, 64-byte frames | 100% | 100% | bench `test=workload` |
