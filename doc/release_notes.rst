@@ -63,8 +63,9 @@ Changes since the first whole sign-off run
 Verdict and open items
 ----------------------
 
-The second release run (run record "Second release run") ends with VERDICT_LINE, not
-signed off.
+The second release run (run record "Second release run") ends with ``SIGNOFF OPEN`` once
+the stale pending rows and views are replaced, not signed off: 29 checks pass and clock pin
+slew is open.
 Setup and hold pass in both modes at every corner, and so do slew and capacitance,
 antennas, DRC, LVS, equivalence with the synthesized netlist and the RTL, IR drop, power,
 the bench on the RTL and on both netlists, coverage and mutants.

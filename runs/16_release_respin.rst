@@ -64,6 +64,14 @@ Verdict
 - ``rebuilt`` compared the first release run's views. This run's views are committed in
   ``views/``, and ``signoff run --only rebuilt`` on the same build passed 4 of 4 with them.
 - Clock pin slew at the typical corner is unchanged, as the pending list says.
+- With the pending list and views of this commit, the sign-off command run again on the
+  same build (without ``--record``) gave:
+
+  .. code-block:: text
+
+     SIGNOFF OPEN gabbro_mrp (not signed off): 29 passed; open: clocks; not applicable: lock,
+     frozen, levels, faults
+
 - Every other check passed: design, size, structure, crossings, equivalence, RTL,
   placement, macros, grid, routing, antennas, DRC and LVS with the kit's decks, parasitics,
   corners, slack, sdc, constrained, exceptions, power, IR drop, bench, coverage, mutants and

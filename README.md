@@ -19,7 +19,8 @@ transmit halves of port A's and the host's MACs in the east strip, away from the
 `runs/clock_nets.png` shows the routed clock nets by layer (`make clock-picture`).
 
 **Status: release 1.0, not signed off.** The second release run (run record "Second
-release run", `runs/signoff.csv`) passes setup and hold in both modes at every corner,
+release run", `runs/signoff.csv`) ends with `SIGNOFF OPEN` on the pending list and views of
+this commit: it passes setup and hold in both modes at every corner,
 slew and capacitance, antennas, DRC, LVS, equivalence, IR drop, power and every function
 check, gate-level simulation included. Open, in `signoff/pending`: clock pin slew at the
 typical corner (57 pins), and the clock insertion targets at the slow corner from the
