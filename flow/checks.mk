@@ -7,10 +7,12 @@ CHECKS_DIR := build/checks
 # checks reads the list only when its recipe runs, after all fragments are
 # included, so a check that no fragment defines yet is simply not in it.
 # Expected checks that are missing are named but do not fail the aggregate.
-OWN_CHECKS += check-xstate check-xstate-bad check-clock-phase check-clock-phase-bad check-power check-power-bad
+OWN_CHECKS += check-xstate check-xstate-bad check-clock-phase check-clock-phase-bad
+OWN_CHECKS += check-clock-phase-netlist check-clock-phase-netlist-bad check-power check-power-bad
 EXPECTED_CHECKS := check-scan check-clocks check-topmetal2 check-clock-pairs
 
-.PHONY: checks check-xstate check-xstate-bad check-clock-phase check-clock-phase-bad check-power check-power-bad
+.PHONY: checks check-xstate check-xstate-bad check-clock-phase check-clock-phase-bad
+.PHONY: check-clock-phase-netlist check-clock-phase-netlist-bad check-power check-power-bad
 
 # Four-state RTL simulation through reset
 check-xstate:
@@ -27,6 +29,21 @@ check-clock-phase:
 check-clock-phase-bad:
 	tests/checks/expect_fail.sh '^FAIL rmii_a_ref_clk high phase of [0-9.]+ ns, shorter' -- \
 	  tests/checks/check_clock_phase.sh $(CHECKS_DIR)/clock_phase_bad tests/cases/clock_phase_dividers_on_rst_n.patch
+
+# The same on the final layout's netlist
+PHASE_NETLIST ?= build/gabbro_mrp/final.v
+
+check-clock-phase-netlist:
+	tests/checks/check_clock_phase.sh $(CHECKS_DIR)/clock_phase_netlist --netlist $(PHASE_NETLIST)
+
+# Swap the names of por_n and rst_n all through the netlist, so that the
+# dividers are reset by rst_n and cut the forwarded clocks short.
+check-clock-phase-netlist-bad:
+	mkdir -p $(CHECKS_DIR)/clock_phase_netlist_bad
+	sed -E 's/\bpor_n\b/por_swap_n/g; s/\brst_n\b/por_n/g; s/\bpor_swap_n\b/rst_n/g' \
+	  $(PHASE_NETLIST) > $(CHECKS_DIR)/clock_phase_netlist_bad.v
+	tests/checks/expect_fail.sh '^FAIL rmii_[ab]_ref_clk high phase of [0-9.]+ ns, shorter' -- \
+	  tests/checks/check_clock_phase.sh $(CHECKS_DIR)/clock_phase_netlist_bad --netlist $(CHECKS_DIR)/clock_phase_netlist_bad.v
 
 # Idle and full-load power on the final layout, with the clock network's share
 # Only the final layout with its extracted parasitics can pass. Give
