@@ -58,9 +58,11 @@ An item marked open has not been run yet.
      - serious
      - The dividers are reset by ``por_n`` alone and run through ``rst_n``. The transfer
        enables are decoded from the divider state.
-     - ``make check-clock-phase``: ``rst_n`` at 16 positions over the four divider phases
-       leaves every forwarded phase at 10 or 20 ns. It fails when the dividers take
-       ``rst_n`` (``make check-clock-phase-bad``).
+     - ``make check-clock-phase``: ``rst_n`` at 17 positions over the four divider phases
+       leaves every forwarded phase at 10 or 20 ns, on the RTL and on the final
+       layout's netlist (``make check-clock-phase-netlist``). Both fail when the
+       dividers take ``rst_n`` (``make check-clock-phase-bad`` and
+       ``make check-clock-phase-netlist-bad``).
    * - R5
      - Learning at header time learns from frames later found bad, and on a blocked port, so
        a manager learns a station on port B from the long-way broadcast and drops the host's

@@ -128,7 +128,7 @@ measured from each clock's port in the ``func`` mode.
 The targets are 2.7 ns for ``clk_core`` and 3.0 ns for the divided clocks
 (*Gabbro-MRP plan*, "Clocks").
 
-.. list-table:: Insertion delay in ns, ``make check-clocks`` on the final layout of the second release run
+.. list-table:: Insertion delay in ns, ``make check-clocks`` on the final layout of the release run
    :header-rows: 1
 
    * - Clock, from port
@@ -163,13 +163,16 @@ The targets are 2.7 ns for ``clk_core`` and 3.0 ns for the divided clocks
      - 0.562 to 0.611
 
 The phase of the forwarded clocks after reset is checked by ``make check-clock-phase``, a
-four-state simulation (Icarus) of the RTL.
-It releases ``por_n`` once, then asserts ``rst_n`` at each of 17 positions of the dividers and
-checks every high and low phase of the four forwarded clocks at their ports against the
-minimum of 10 ns (RMII) and 20 ns (MII).
-On the RTL of this release it saw 1,144 phases of each RMII clock and 573 of each MII clock,
-all exactly 10 ns or 20 ns, with no error.
-It was not run on the netlist of the final layout.
+four-state simulation (Icarus) of the RTL, and by ``make check-clock-phase-netlist``, the
+same testbench on the netlist of the final layout with the kit's cell and memory models,
+without delays.
+The testbench releases ``por_n``, then asserts ``rst_n`` at each of 17 positions of the
+dividers, once with ``presetn`` as well, and asserts ``por_n`` twice more inside a phase.
+It checks that the four forwarded clocks start together after ``por_n`` and that every
+high and low phase at their ports lasts 10 ns (RMII) or 20 ns (MII), the phase that
+``por_n`` cuts excepted.
+In the release run both saw 1,144 phases of each RMII clock and 573 of each MII clock, all
+exactly 10 ns or 20 ns, with no error.
 
 Paths between synchronous clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -177,7 +180,7 @@ Paths between synchronous clocks
 ``make check-clock-pairs`` times every pair of ``clk_core``, ``clk_rmii``, ``clk_mii`` and the
 four forwarded clocks on the final layout with its extracted parasitics, at each corner in
 each mode, one session each.
-The worst of each pair over the corners and modes, from the second release run's layout, is
+The worst of each pair over the corners and modes, from the release run's layout, is
 below.
 The report of every pair at each corner and mode, with the endpoint counts and the start and
 end of each worst path, is ``runs/clock_pairs_corners.txt``, and every pair meets timing.
@@ -324,6 +327,9 @@ It leaves out:
 ``make handoff-compare`` times the block with its parasitics in one session and the abstract
 with the model in another, at each corner, and fails when a port differs by more than 50 ps,
 the hold uncertainty of the ``func`` mode.
+On the release run's layout the largest difference of one port was 17 ps at the slow
+corner (scan clock to output at ``scan_out[1]``), 13 ps at the typical corner and 8 ps at
+the fast corner (clock to output at ``rmii_a_txd[1]``), the model being later each time.
 
 Power
 -----
@@ -358,8 +364,7 @@ clock gates, the scan clock multiplexers and the switching of the clock nets.
      - 88.0%
      - 0.004
 
-Idle is 14.9% of full load, against a limit of 15%, on the final layout of the second release
-run.
+Idle is 14.9% of full load, against a limit of 15%, on the final layout of the release run.
 
 Open items
 ----------

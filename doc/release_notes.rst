@@ -59,13 +59,16 @@ Changes since the first whole sign-off run
   records "ECO closure on the release layout" and "Second release run").
 - The bench's scan-mode reset test holds ``scan_en`` low, so that the stitched chains keep
   their state in the netlist.
+- The forwarded-clock phase simulation also runs on the netlist of the final layout
+  (``make check-clock-phase-netlist``).
 
 Verdict and open items
 ----------------------
 
-The second release run (run record "Second release run") ends with ``SIGNOFF OPEN`` once
-the stale pending rows and views are replaced, not signed off: 29 checks pass and clock pin
-slew is open.
+The release run, one uninterrupted ``make signoff`` from a clean checkout of commit 4570e20
+(run record "Release run at the final flow"), ends with ``SIGNOFF OPEN``, not signed off:
+28 checks pass and clock pin slew is open. Its final database is the same as the second
+release run's, to the checksum, and ``make checks`` on it passes 21 of 22.
 Setup and hold pass in both modes at every corner, and so do slew and capacitance,
 antennas, DRC, LVS, equivalence with the synthesized netlist and the RTL, IR drop, power,
 the bench on the RTL and on both netlists, coverage and mutants.
@@ -79,15 +82,16 @@ These stay open, each in ``signoff/pending`` with its figure:
      - Cause
    * - Clock pin slew at the typical corner
      - 393 ps against 150 on 57 of 6,635 pins
-     - leaf nets whose few registers the placer spread up to 1,200 um apart; five splits of
-       them broke the skew limit
+     - leaf buffers that the tree builder left far from their registers, and transmit gates
+       whose registers the placer spread across the die; nine attempts either broke the
+       skew limit or left as many pins over (run record "Leaf buffers moved to their
+       registers")
    * - Clock insertion at the slow corner
      - ``clk_core`` 2.981 ns in func and 3.040 ns in shift against 2.7, ``clk_mii``
        3.010 ns against 3.0
      - the far regions reach about 2.6 ns before balancing (*Gabbro-MRP plan*, "Clock
        tree"), and two host MAC registers sit behind long-wire repeaters
 
-The committed views (``views/``) are those of the second release run. The run itself
-compared the views of the first release run and failed its rebuilt check, and
-``signoff run --only rebuilt`` on the same build then passed with the new views.
+The committed views (``views/``) are those of the release layout, and the release run's
+rebuilt check passed with them.
 The idle power is 14.9% of full load, within its 15% limit but close to it.

@@ -16,3 +16,7 @@ run,record,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 15,15_eco_closure.rst,eco,,,,0,,,ECO passes tried on the first release run's databases: driver sizing near slew and capacitance limits (electrical then passed); shift skew 0.632 ns with mean-based scan taps and 0.477 ns with window-centred ones; two leaf splits for clock pin slew broke skew (0.687 and 0.654 ns)
 16,16_release_respin.rst,signoff,-0.019,-0.019,,0,,,second release run (commit 40c58bc): shift and func ECO passes stopped on DRT-0206 with 8 threads and were rerun with 4; setup missed on one SRAM address path after the func pass rerouted the SRAM nets
 17,16_release_respin.rst,signoff,0.147,0.000,0.036,0,0,886390,second release run after the closing func pass: slack electrical antenna DRC LVS and gatesim pass; open clocks (57 pins over 150 ps) and the insertion targets of make check-clocks
+18,17_release_final.rst,signoff,0.147,0.000,0.036,0,0,886387,release run at the final flow (commit 4570e20): make signoff uninterrupted; the ECO retried its shift func and closure passes at 4 threads; final database identical to the second release run; open clocks (57 pins over 150 ps) and the insertion targets of make check-clocks
+19,18_leaf_buffers.rst,eco,,,,0,,,leaf buffers moved to their registers and far registers hung on nearer leaves (A): 4 CLK pins over 150 ps but clk_core skew 0.852 ns at slow after the ECO clock pass; not kept
+20,18_leaf_buffers.rst,eco,,,,0,,,leaf moves limited to short input wires (B): 62 CLK pins over 150 ps; skew 0.584 ns and latest clk_core register 2.856 ns at slow; not kept
+21,18_leaf_buffers.rst,eco,,,,0,,,as B with root gates cloned from 64 registers (C): 20 CLK pins over 150 ps; skew 0.664 ns and latest clk_core register 3.512 ns at slow; not kept

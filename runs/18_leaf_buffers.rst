@@ -1,0 +1,92 @@
+Leaf buffers moved to their registers
+=====================================
+
+The clock pins over 150 ps at the typical corner sit on leaf nets of the tree builder whose
+buffer is hundreds of microns from its registers. On the release layout, for example,
+``clkbuf_4_12__f_u_clocks.u_gate_port_tx_a.gclk`` sits at (1,048, 434) um and drives five
+registers at x = 331 to 364 um and two at x = 1,807 um. The builder keeps its buffers off
+the macros, and many leaf buffers end up on the far side of an SRAM from registers in a
+channel (the host MAC's receive leaves at y = 967 to 986 um, below way 1, with their
+registers at y = 1,228 to 1,296 um, in the database channel). Port A's transmit gate has
+111 registers at both ends of the die, and all 16 of its leaf buffers near the middle.
+
+Earlier attempts split these nets behind another buffer, which adds a level to part of a
+branch (run records "Clock structure from the floorplan" and "ECO closure on the release
+layout"). Three more were tried here in the clock tree stage, without another level. Each
+ran from the release run's stitched database through routing and the ECO's clock pass, in
+a checkout of its own. None is kept, and the flow of the release run is unchanged.
+
+Attempts
+--------
+
+A. Each leaf buffer more than 150 um from the median of its registers moves there with its
+   dummy loads (133 of 1,248 leaves), and a register still more than 150 um from its leaf
+   goes to the nearest leaf of the same gate if that halves the distance (56).
+B. As A, but a buffer moves only if its input wire grows by at most 150 um (21 leaves
+   moved, 127 registers on a nearer leaf).
+C. As B, with the root gates cloned from 64 registers on instead of 128, so that the
+   transmit gates of the three bridges and the receive gates of the three MACs were each
+   split in two (13 leaves moved, 94 registers on a nearer leaf).
+
+In attempt A the routing stage stopped at its bar after three repair rounds on global
+route (WNS -1.262, -0.356 and -0.684 ns, hold -0.354 ns in the last). Repair rounds that
+went on up to six, while the timing was outside the bars, reached WNS 0.000 ns and hold
+-0.003 ns in the fifth. Attempts B and C used the same loop. That loop is not in the flow
+either, since it goes with the attempts.
+
+Results
+-------
+
+All figures are from the ECO's clock pass (``11_eco_clock.odb``) with extracted parasitics,
+from ``make check-clocks`` in func and a probe that reads every ``CLK`` pin at the typical
+corner. The probe counts the root gates' ``CLK`` pins as well as the registers', so its
+figures are not the sign-off command's, which counts 57 on the release layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pass of
+     - ``CLK`` pins over 150 ps, typical
+     - ``clk_core`` skew, slow / typical / fast
+     - Latest register, ``clk_core`` / ``clk_mii``, slow
+     - Worst crossing skew, slow
+   * - Release run
+     - 56 (worst 537 ps, a gate)
+     - 0.435 / 0.425 / 0.415 ns
+     - 2.985 / 3.011 ns
+     - 0.322 ns
+   * - A
+     - 4 (worst 311 ps)
+     - 0.852 / 0.698 / 0.617 ns
+     - 3.179 / 2.686 ns
+     - 0.660 ns
+   * - B
+     - 62 (worst 431 ps)
+     - 0.584 / 0.385 / 0.299 ns
+     - 2.856 / 2.898 ns
+     - 0.309 ns
+   * - C
+     - 20 (worst 426 ps)
+     - 0.664 / 0.485 / 0.375 ns
+     - 3.512 / 2.792 ns
+     - 0.620 ns
+
+What was learned
+----------------
+
+- Moving the leaves takes the slow edges away, but the long wire then sits on the leaf
+  buffer's input. In attempt A the moved leaves of port A's transmit gate came out
+  0.25 to 0.3 ns after the rest of the branch (3.15 to 3.18 ns), and skew broke at every
+  corner.
+- Keeping the input wires short (B) keeps skew within the limit and brings the latest
+  ``clk_core`` register down by 0.13 ns and ``clk_mii`` under 3.0 ns, but hanging registers
+  on the nearer leaves loads some leaves with long wires again, so slew is not better.
+- Cloning the gates (C) splits them by count along the longer side, not by where the
+  registers lie, so port A's seven registers at x = 330 um stay with a clone placed at
+  x = 1,571 um. The latest registers came out at 3.512 ns (``clk_core``) and 3.674 ns
+  (``clk_rmii``), and both crossings broke the skew limit.
+- The cause that is left is placement. Port A's transmit bridge and the host's transmit MAC
+  sit in the east strip with a few of their registers in the west, so one gated branch
+  spans the die. A placement region for each bridge half near its pins, with the gate
+  clusters split by position, is the next attempt. It changes placement and timing
+  everywhere, so it needs its own closure runs.

@@ -10,7 +10,7 @@ with a functional mode (`func`) and a scan shift mode (`shift`).
 
 ![Final layout, cells coloured by unit](runs/layout.png)
 
-The picture shows the cells of the second release run's final layout coloured by unit
+The picture shows the cells of the release layout coloured by unit
 (`make picture`): the database ways in the north corners with their compare logic in the
 channels, the frame buffer banks in the south with the frame buffer logic around them,
 the queues and most of the bridges' logic in the west and east strips, and the APB
@@ -18,13 +18,15 @@ bridge, registers, statistics and forward engine in the north centre. The placer
 transmit halves of port A's and the host's MACs in the east strip, away from their pins.
 `runs/clock_nets.png` shows the routed clock nets by layer (`make clock-picture`).
 
-**Status: release 1.0, not signed off.** The second release run (run record "Second
-release run", `runs/signoff.csv`) ends with `SIGNOFF OPEN` on the pending list and views of
-this commit: it passes setup and hold in both modes at every corner,
-slew and capacitance, antennas, DRC, LVS, equivalence, IR drop, power and every function
-check, gate-level simulation included. Open, in `signoff/pending`: clock pin slew at the
-typical corner (57 pins), and the clock insertion targets at the slow corner from the
-project's own clock check. What release 1.0 contains is in *Gabbro-MRP release 1.0*.
+**Status: release 1.0, not signed off.** The release run, one uninterrupted `make signoff`
+from a clean checkout of commit 4570e20 (run record "Release run at the final flow",
+`runs/signoff.csv`), ends with `SIGNOFF OPEN` (28 passed, open: clocks). It passes setup
+and hold in both modes at every corner, slew and capacitance, antennas, DRC, LVS,
+equivalence, IR drop, power, the comparison of the committed views and every function
+check, gate-level simulation included. `make checks` on the same build passes 21 of 22.
+Open, in `signoff/pending`: clock pin slew at the typical corner (57 pins), and the clock
+insertion targets at the slow corner from the project's own clock check. What release 1.0
+contains is in *Gabbro-MRP release 1.0*.
 
 The RTL is frozen. From here on, an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit.
@@ -33,38 +35,39 @@ finding or a failing test, named in its commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, both modes | slack at least 0 | +0.147 ns | second release run |
-| Hold, slow and fast corners, both modes | slack at least 0 | +0.036 ns | second release run |
-| Insertion delay, `clk_core` | 2.7 ns | latest register 2.981 ns (func) and 3.040 ns (shift) at the slow corner, 2.05 ns typical; not met at slow | `make check-clocks`, second release layout |
-| Insertion delay, divided clocks | 3.0 ns | 2.937 ns on `clk_rmii`, 3.010 ns on `clk_mii` (slow); `clk_mii` missed by 10 ps | `make check-clocks`, second release layout |
-| Skew within each domain | 0.6 ns | `clk_core` 0.438 / 0.400 / 0.405 ns (slow / typical / fast) in func, 0.497 ns in shift at slow; divided and `pclk` at most 0.443 ns | `make check-clocks`, second release layout |
-| Skew at crossing flip-flops | 0.6 ns | at most 0.328 ns to `clk_rmii` and 0.314 ns to `clk_mii` | `make check-clocks`, second release layout |
-| Clock pin slew at the typical corner | 150 ps | 393 ps, 57 of 6,635 pins over; not met | second release run (clocks check) |
-| Slew and capacitance | Liberty limits | met at every corner in both modes | second release run (electrical check) |
-| Antennas | none | none | second release run |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, both modes | slack at least 0 | +0.147 ns | release run |
+| Hold, slow and fast corners, both modes | slack at least 0 | +0.036 ns | release run |
+| Insertion delay, `clk_core` | 2.7 ns | latest register 2.981 ns (func) and 3.040 ns (shift) at the slow corner, 2.05 ns typical; not met at slow | `make check-clocks`, release layout |
+| Insertion delay, divided clocks | 3.0 ns | 2.937 ns on `clk_rmii`, 3.010 ns on `clk_mii` (slow); `clk_mii` missed by 10 ps | `make check-clocks`, release layout |
+| Skew within each domain | 0.6 ns | `clk_core` 0.438 / 0.400 / 0.405 ns (slow / typical / fast) in func, 0.497 ns in shift at slow; divided and `pclk` at most 0.443 ns | `make check-clocks`, release layout |
+| Skew at crossing flip-flops | 0.6 ns | at most 0.328 ns to `clk_rmii` and 0.314 ns to `clk_mii` | `make check-clocks`, release layout |
+| Clock pin slew at the typical corner | 150 ps | 393 ps, 57 of 6,635 pins over; not met, and nine attempts at the tree and ECO stages either broke skew or left as many pins over | release run (clocks check); run records "Clock structure from the floorplan", "ECO closure on the release layout" and "Leaf buffers moved to their registers" |
+| Slew and capacitance | Liberty limits | met at every corner in both modes | release run (electrical check) |
+| Antennas | none | none | release run |
 | Aspect ratio | 1.4:1 | 2148.48 um by 1534.68 um (1.400) | `make floorplan` |
 | Starting utilization | 54% | 53.9% | `make scan` |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing on TopMetal2 | second release run, `make check-topmetal2` |
-| Static IR drop per rail | 3% | passed, fed at the chip's TopMetal2 crossings | second release run |
-| Idle standard-cell power | 15% of full load | 14.9% (idle and full load in the integration notes, typical corner) | `make check-power`, second release layout |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing on TopMetal2 | release run, `make check-topmetal2` |
+| Static IR drop per rail | 3% | passed, fed at the chip's TopMetal2 crossings | release run |
+| Idle standard-cell power | 15% of full load | 14.9% (idle and full load in the integration notes, typical corner) | `make check-power`, release layout |
 | Line rate, three ports at once, 64-byte frames | 100% | 100% | bench `test=workload` |
 | Forwarding decision without contention | 10 cycles | 6 | bench `test=latency` |
 | Flush of the dynamic entries | 1,040 cycles | 530 | bench `test=flush` |
-| Cells, buffers and ties aside | about 31,000 | 31,232 at `QUEUE_DEPTH` 21 | second release run (size check) |
-| DRC and LVS with the kit's decks | clean | clean | second release run |
+| Cells, buffers and ties aside | about 31,000 | 31,232 at `QUEUE_DEPTH` 21 | release run (size check) |
+| DRC and LVS with the kit's decks | clean | clean | release run |
 | Scan chains | 8, balanced | 8 of 826 or 827 cells, 25 lockup latches | `make stitch`, `make check-scan` |
 | Coverage of lines and branches | 90% | 98.5% of lines, 97.9% of branches | bench, coverage check |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 (default draw); 26 of 30 and 17 of 20 (`--seed 2`) | mutants check |
 
-The second release run is `make signoff` from a clean checkout of commit 40c58bc. Its
-shift and func passes of the ECO stopped in the detailed router with 8 threads and were
-run again by hand with 4, which the ECO stage of this commit now does by itself; a closing
-func pass, which this commit's ECO stage also runs, was then run by hand with its script
-before the views, `make handoff`, the sign-off command and `make checks` (run record
-"Second release run"). The figures marked "second release layout" come from the project's
-own checks on that run's final layout. The paths between each pair of synchronous clocks,
-with worst setup and hold at each corner in each mode, are in `runs/clock_pairs.txt`
-(`make check-clock-pairs`). Insertion and skew are the project's own measurements,
+The release run is `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout
+of commit 4570e20. It ran from synthesis to the verdict in 3 hours 15 minutes with nothing
+run by hand. The ECO stage retried its shift, func and closing passes with 4 threads after
+the detailed router stopped with 8, and its final database is the same, to the checksum,
+as that of the second release run (run records "Second release run" and "Release run at
+the final flow"). Later commits change documents, run records and the reasons in the
+pending list only. The figures marked "release layout" come from the project's own
+checks, run by `make signoff` on that layout. The paths between each pair of synchronous
+clocks, with worst setup and hold at each corner in each mode, are in
+`runs/clock_pairs.txt` (`make check-clock-pairs`). Insertion and skew are the project's own measurements,
 because the command judges clock latency only at the port registers.
 
 ## Using it
