@@ -64,8 +64,8 @@ Verdict
 
 Every other check passed, ``rebuilt`` included, which compared the committed views with
 this run's. The 20 figures that ``--record`` wrote to ``runs/signoff.csv`` are the same as
-the second release run's, so the file did not change. The lock check does not apply in a
-checkout without the locked limits' source, as in CI.
+the second release run's, so the file did not change. The lock check has nothing to
+compare in a clean checkout, as in CI.
 
 ``make checks`` on the same build:
 

@@ -37,7 +37,7 @@ finding or a failing test, named in its commit.
 |---|---|---|---|
 | Setup, slow corner (1.08 V, 125 C), 5% OCV, both modes | slack at least 0 | +0.147 ns | release run |
 | Hold, slow and fast corners, both modes | slack at least 0 | +0.036 ns | release run |
-| Insertion delay, `clk_core` | 2.7 ns | latest register 2.981 ns (func) and 3.040 ns (shift) at the slow corner, 2.05 ns typical; not met at slow | `make check-clocks`, release layout |
+| Insertion delay, `clk_core` | 2.7 ns | latest register 2.981 ns (func) and 3.040 ns (shift) at the slow corner, 2.05 ns typical; not met at slow, since the far regions reach about 2.6 ns before balancing, and three attempts lowered it without reaching 2.7 ns | `make check-clocks`, release layout; run records "Clock structure from the floorplan", "ECO closure on the release layout" and "Leaf buffers moved to their registers" |
 | Insertion delay, divided clocks | 3.0 ns | 2.937 ns on `clk_rmii`, 3.010 ns on `clk_mii` (slow); `clk_mii` missed by 10 ps | `make check-clocks`, release layout |
 | Skew within each domain | 0.6 ns | `clk_core` 0.438 / 0.400 / 0.405 ns (slow / typical / fast) in func, 0.497 ns in shift at slow; divided and `pclk` at most 0.443 ns | `make check-clocks`, release layout |
 | Skew at crossing flip-flops | 0.6 ns | at most 0.328 ns to `clk_rmii` and 0.314 ns to `clk_mii` | `make check-clocks`, release layout |
