@@ -123,5 +123,8 @@ What is open
 - Clock pin slew at the typical corner, 57 pins. The attempts of run record "Leaf buffers
   moved to their registers" did not close it without breaking skew.
 - The insertion targets of ``make check-clocks``, as above.
-- The router's thread-count dependence (DRT-0206 at 8 threads on three of four passes) has
-  no known cause. The retry at 4 threads routed every pass.
+- The router's thread-count dependence (DRT-0206 at 8 threads on two of four passes, and a
+  stop without an error line on a third) has no known cause here. The OpenROAD project has
+  closed reports of the same error in the router's first iteration, one on an IHP SG13G2
+  design ("detailed route failed on 0th iteration with [ERROR DRT-0206] checkConnectivity
+  error"). The retry at 4 threads routed every pass.
