@@ -175,7 +175,7 @@ In the release run both saw 1,144 phases of each RMII clock and 573 of each MII 
 exactly 10 ns or 20 ns, with no error.
 
 Paths between synchronous clocks
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make check-clock-pairs`` times every pair of ``clk_core``, ``clk_rmii``, ``clk_mii`` and the
 four forwarded clocks on the final layout with its extracted parasitics, at each corner in
