@@ -83,9 +83,9 @@ These stay open, each in ``signoff/pending`` with its figure:
    * - Clock pin slew at the typical corner
      - 393 ps against 150 on 57 of 6,635 pins
      - leaf buffers that the tree builder left far from their registers, and transmit gates
-       whose registers the placer spread across the die; nine attempts either broke the
-       skew limit or left as many pins over (run record "Leaf buffers moved to their
-       registers")
+       whose registers the placer spread across the die; ten attempts broke the skew
+       limit or left pins over, and the best, which left 18 at the ECO's clock pass, came
+       too late for a release run (run record "Leaf buffers moved to their registers")
    * - Clock insertion at the slow corner
      - ``clk_core`` 2.981 ns in func and 3.040 ns in shift against 2.7, ``clk_mii``
        3.010 ns against 3.0

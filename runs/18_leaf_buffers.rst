@@ -12,9 +12,10 @@ registers at y = 1,228 to 1,296 um, in the database channel). Port A's transmit 
 
 Earlier attempts split these nets behind another buffer, which adds a level to part of a
 branch (run records "Clock structure from the floorplan" and "ECO closure on the release
-layout"). Three more were tried here in the clock tree stage, without another level. Each
+layout"). Four more were tried here in the clock tree stage, without another level. Each
 ran from the release run's stitched database through routing and the ECO's clock pass, in
-a checkout of its own. None is kept, and the flow of the release run is unchanged.
+a checkout of its own. None is kept, and the flow of the release run is unchanged, because
+the last of them came too late for a release run of its own.
 
 Attempts
 --------
@@ -27,6 +28,13 @@ B. As A, but a buffer moves only if its input wire grows by at most 150 um (21 l
 C. As B, with the root gates cloned from 64 registers on instead of 128, so that the
    transmit gates of the three bridges and the receive gates of the three MACs were each
    split in two (13 leaves moved, 94 registers on a nearer leaf).
+D. As B, with every root gate of ``clk_core`` under 128 registers whose registers span
+   more than 700 um split at the widest gap between them along the longer side, until
+   each group is within 700 um. Port A's transmit gate became three (11 registers in the
+   west, 81 in the east strip, 19 in the horizontal band), and port B's and the host's
+   transmit gates two each. The MACs' gates stay whole, because a clone of a divided
+   clock's gate set that domain's target 0.8 ns later in a first try (3.660 ns). 15 leaves
+   moved and 79 registers went to a nearer leaf.
 
 In attempt A the routing stage stopped at its bar after three repair rounds on global
 route (WNS -1.262, -0.356 and -0.684 ns, hold -0.354 ns in the last). Repair rounds that
@@ -70,6 +78,11 @@ figures are not the sign-off command's, which counts 57 on the release layout.
      - 0.664 / 0.485 / 0.375 ns
      - 3.512 / 2.792 ns
      - 0.620 ns
+   * - D
+     - 18 (worst 437 ps)
+     - 0.540 / 0.346 / 0.262 ns
+     - 2.921 / 2.947 ns
+     - 0.283 ns
 
 What was learned
 ----------------
@@ -85,8 +98,18 @@ What was learned
   registers lie, so port A's seven registers at x = 330 um stay with a clone placed at
   x = 1,571 um. The latest registers came out at 3.512 ns (``clk_core``) and 3.674 ns
   (``clk_rmii``), and both crossings broke the skew limit.
+- Splitting the small gates where their registers part (D) gives the best clock of all
+  the attempts at the clock pass: skew within the limit at every corner, the crossings at
+  most 0.283 ns, both divided clocks under 3.0 ns (``clk_rmii`` 2.974 ns) and 18 pins over
+  150 ps. These are on leaves of the bridges' receive gates and of one frame buffer gate
+  whose buffers sit about 450 um from their registers, across bank 2 and bank 3, with no
+  sibling nearer (worst 437 ps at ``u_fbuf.source_data[49]``). ``clk_core`` still reaches
+  2.921 ns.
+  Its route stage met the bars after three rounds (WNS -0.056 ns, hold +0.086 ns). It was
+  judged at the clock pass only, not through the shift, func and closing passes or
+  sign-off, and it is the candidate for the next release run.
 - The cause that is left is placement. Port A's transmit bridge and the host's transmit MAC
-  sit in the east strip with a few of their registers in the west, so one gated branch
-  spans the die. A placement region for each bridge half near its pins, with the gate
-  clusters split by position, is the next attempt. It changes placement and timing
-  everywhere, so it needs its own closure runs.
+  sit in the east strip with a few of their registers in the west, and the receive
+  bridges' frame buffer registers sit across the banks from the rest of their branch. A
+  placement region for each bridge half near its pins is the attempt after D. It changes
+  placement and timing everywhere, so it needs its own closure runs.

@@ -20,3 +20,4 @@ run,record,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 19,18_leaf_buffers.rst,eco,,,,0,,,leaf buffers moved to their registers and far registers hung on nearer leaves (A): 4 CLK pins over 150 ps but clk_core skew 0.852 ns at slow after the ECO clock pass; not kept
 20,18_leaf_buffers.rst,eco,,,,0,,,leaf moves limited to short input wires (B): 62 CLK pins over 150 ps; skew 0.584 ns and latest clk_core register 2.856 ns at slow; not kept
 21,18_leaf_buffers.rst,eco,,,,0,,,as B with root gates cloned from 64 registers (C): 20 CLK pins over 150 ps; skew 0.664 ns and latest clk_core register 3.512 ns at slow; not kept
+22,18_leaf_buffers.rst,eco,,,,0,,,as B with the small clk_core gates split at the widest gap of their registers (D): 18 CLK pins over 150 ps; skew 0.540 ns; latest clk_core clk_rmii and clk_mii registers 2.921 2.974 and 2.947 ns at slow after the ECO clock pass; the candidate for the next release run

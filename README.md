@@ -41,7 +41,7 @@ finding or a failing test, named in its commit.
 | Insertion delay, divided clocks | 3.0 ns | 2.937 ns on `clk_rmii`, 3.010 ns on `clk_mii` (slow); `clk_mii` missed by 10 ps | `make check-clocks`, release layout |
 | Skew within each domain | 0.6 ns | `clk_core` 0.438 / 0.400 / 0.405 ns (slow / typical / fast) in func, 0.497 ns in shift at slow; divided and `pclk` at most 0.443 ns | `make check-clocks`, release layout |
 | Skew at crossing flip-flops | 0.6 ns | at most 0.328 ns to `clk_rmii` and 0.314 ns to `clk_mii` | `make check-clocks`, release layout |
-| Clock pin slew at the typical corner | 150 ps | 393 ps, 57 of 6,635 pins over; not met, and nine attempts at the tree and ECO stages either broke skew or left as many pins over | release run (clocks check); run records "Clock structure from the floorplan", "ECO closure on the release layout" and "Leaf buffers moved to their registers" |
+| Clock pin slew at the typical corner | 150 ps | 393 ps, 57 of 6,635 pins over; not met, and ten attempts at the tree and ECO stages broke skew or left pins over; the best (run record "Leaf buffers moved to their registers", D) left 18 at the clock pass and was judged too late for a release run | release run (clocks check); run records "Clock structure from the floorplan", "ECO closure on the release layout" and "Leaf buffers moved to their registers" |
 | Slew and capacitance | Liberty limits | met at every corner in both modes | release run (electrical check) |
 | Antennas | none | none | release run |
 | Aspect ratio | 1.4:1 | 2148.48 um by 1534.68 um (1.400) | `make floorplan` |
