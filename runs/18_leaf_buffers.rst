@@ -14,7 +14,8 @@ Earlier attempts split these nets behind another buffer, which adds a level to p
 branch (run records "Clock structure from the floorplan" and "ECO closure on the release
 layout"). Four more were tried here in the clock tree stage, without another level. Each
 ran from the release run's stitched database through routing and the ECO's clock pass, in
-a checkout of its own. None is kept, and the flow of the release run is unchanged, because
+a checkout of its own, at 4, 6 or 8 threads, so its routes are not those that an 8-thread
+release run would give. None is kept, and the flow of the release run is unchanged, because
 the last of them came too late for a release run of its own.
 
 Attempts
