@@ -16,6 +16,7 @@ set cluster_size 8
 set gate_cluster_size 600
 set gate_cluster_span 700
 set cluster_diameter 60
+set leaf_move_distance 150
 set buffer_distance 400
 set root_rows 4
 set sram_advance 0.5
@@ -47,6 +48,7 @@ set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_rounds 4
 set route_repair_rounds 3
+set route_repair_limit 6
 set route_retries 12
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_layers {Metal2 Metal5}

@@ -64,16 +64,31 @@ puts "Placed [llength $root_cells] clock cells under clk_core"
 
 # Split a list of {x y iterm} into groups by halving the longer side
 # until each group is within the count and span of a regional tree
+# A gate under 128 registers is split only where it is wider than a regional
+# tree, and then at the widest gap along the longer side, where its registers
+# part. The MAC gates are left whole, since their clones lengthened the
+# divided clocks' insertion.
 proc sink_clusters {sinks max_count max_span} {
   set xs [lmap sink $sinks {lindex $sink 0}]
   set ys [lmap sink $sinks {lindex $sink 1}]
   set width [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
   set height [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-  if {[llength $sinks] < 128 || ([llength $sinks] <= $max_count && max($width, $height) <= $max_span)} {
+  if {(max($width, $height) <= $max_span || !$::split_small) && ([llength $sinks] < 128 || [llength $sinks] <= $max_count)} {
     return [list $sinks]
   }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
   set half [expr {[llength $sorted] / 2}]
+  if {[llength $sinks] < 128} {
+    set gap -1
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set step [expr {[lindex $sorted $i $axis] - [lindex $sorted [expr {$i - 1}] $axis]}]
+      if {$step > $gap} {
+        set gap $step
+        set half $i
+      }
+    }
+  }
   concat [sink_clusters [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_span] \
     [sink_clusters [lrange $sorted $half end] $max_count $max_span]
 }
@@ -99,6 +114,7 @@ foreach gate [$block getInsts] {
       lappend sinks [list $x $y $iterm]
     }
   }
+  set ::split_small [expr {![string match *u_gate_mac_* [$gate getName]]}]
   set clusters [sink_clusters $sinks $gate_cluster_size $gate_cluster_span]
   set index 0
   foreach cluster $clusters {
@@ -214,6 +230,117 @@ puts "Removing [llength $delay_buffers] delay buffers of the tree builder"
 if {[llength $delay_buffers] > 0} {
   remove_buffers {*}$delay_buffers
 }
+
+# Move each leaf buffer to the middle of its registers
+# The builder keeps its buffers off the macros and can push one to the far
+# side of an SRAM, away from registers in a channel, so that its leaf net
+# runs hundreds of microns to them and their clock pins see a slow edge. The
+# buffer moves to the median of its registers and its dummy loads go with it,
+# which puts the long wire ahead of the buffer, where the edge is sharpened
+# again, without another level in the branch.
+set leaves [list]
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set sinks [list]
+  set dummies [list]
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} {
+      lappend dummies $inst
+    } elseif {[[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+      set leaf 0
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$leaf && [llength $sinks] > 0} {
+    lappend leaves [list [$driver getInst] $net $sinks $dummies]
+  }
+}
+set moved 0
+foreach leaf $leaves {
+  lassign $leaf buffer net sinks dummies
+  set xs [lsort -integer [lmap iterm $sinks {lindex [iterm_xy $iterm] 0}]]
+  set ys [lsort -integer [lmap iterm $sinks {lindex [iterm_xy $iterm] 1}]]
+  set x [lindex $xs [expr {[llength $xs] / 2}]]
+  set y [lindex $ys [expr {[llength $ys] / 2}]]
+  lassign [$buffer getLocation] buffer_x buffer_y
+  if {abs($x - $buffer_x) + abs($y - $buffer_y) < [dbu $leaf_move_distance]} {
+    continue
+  }
+  set parent [[[$buffer findITerm A] getNet] getFirstOutput]
+  if {$parent ne "NULL"} {
+    lassign [iterm_xy $parent] parent_x parent_y
+    set before [expr {abs($parent_x - $buffer_x) + abs($parent_y - $buffer_y)}]
+    set after [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
+    if {$after > $before + [dbu $leaf_move_distance]} {
+      continue
+    }
+  }
+  foreach inst [concat [list $buffer] $dummies] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  incr moved
+}
+puts "Moved $moved of [llength $leaves] leaf buffers to their registers"
+
+# Move far registers to a nearer leaf of the same gate
+# A leaf whose registers lie in two places keeps the larger group. The
+# others go to a leaf of the same local tree, at the same level.
+proc tree_root {inst} {
+  while {[string match clkbuf_* [$inst getName]]} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [[[$inst findITerm A] getNet] getName]
+    }
+    set inst [$driver getInst]
+  }
+  $inst getName
+}
+set siblings [dict create]
+foreach leaf $leaves {
+  dict lappend siblings [tree_root [lindex $leaf 0]] [lindex $leaf 0]
+}
+set rehung 0
+foreach leaf $leaves {
+  lassign $leaf buffer net sinks dummies
+  lassign [$buffer getLocation] buffer_x buffer_y
+  foreach iterm $sinks {
+    lassign [iterm_xy $iterm] x y
+    set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+    if {$distance < [dbu $leaf_move_distance]} {
+      continue
+    }
+    set best ""
+    foreach other [dict get $siblings [tree_root $buffer]] {
+      set other_net [[$other findITerm X] getNet]
+      if {$other eq $buffer || [llength [$other_net getITerms]] > $cluster_size} {
+        continue
+      }
+      lassign [$other getLocation] other_x other_y
+      set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$other_distance < $distance / 2} {
+        set distance $other_distance
+        set best $other_net
+      }
+    }
+    if {$best ne ""} {
+      $iterm disconnect
+      $iterm connect $best
+      incr rehung
+    }
+  }
+}
+puts "Hung $rehung registers on a nearer leaf of their gate"
+detailed_placement
 
 # Buffer the long wires that the moves leave
 repair_clock_nets -max_wire_length $clock_wire_length

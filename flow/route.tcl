@@ -37,9 +37,14 @@ if {$overflow > 0} {
 # incremental route stopped with GRT-0229 (an edge usage of 65534) on this
 # database, and routing the diodes' nets alone left guides that the detailed
 # router refused as congested.
+# The rounds go on past the planned number, up to a limit, while the timing
+# is outside the bars below, since the route after a round's repair can
+# undo part of it.
 estimate_parasitics -global_routing
 puts "Global route: WNS [sta::format_time [sta::worst_slack_cmd max] 3], hold [sta::format_time [sta::worst_slack_cmd min] 3]"
-for {set round 0} {$round < $route_repair_rounds} {incr round} {
+set setup_bar -0.8
+set hold_bar -0.3
+for {set round 0} {$round < $route_repair_limit} {incr round} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
@@ -59,6 +64,9 @@ for {set round 0} {$round < $route_repair_rounds} {incr round} {
     write_db $build/9_route_congested.odb
     error "global route overflows by $overflow after repair, see $report"
   }
+  if {$round + 1 >= $route_repair_rounds && [sta::time_sta_ui $wns] >= $setup_bar && [sta::time_sta_ui $hold] >= $hold_bar} {
+    break
+  }
 }
 
 # Stop short of detailed routing while timing is far off
@@ -67,7 +75,7 @@ for {set round 0} {$round < $route_repair_rounds} {incr round} {
 # the two-corner hold here includes the divided clocks' mixed latency, so the
 # bars sit at -0.8 and -0.3 ns. The ECO stage repairs what the extracted
 # layout still misses.
-if {[sta::time_sta_ui $wns] < -0.8 || [sta::time_sta_ui $hold] < -0.3} {
+if {[sta::time_sta_ui $wns] < $setup_bar || [sta::time_sta_ui $hold] < $hold_bar} {
   write_db $build/9_route_unmet.odb
   error "timing is not nearly met at global route"
 }
