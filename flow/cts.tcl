@@ -64,15 +64,43 @@ puts "Placed [llength $root_cells] clock cells under clk_core"
 
 # Split a list of {x y iterm} into groups by halving the longer side
 # until each group is within the count and span of a regional tree
-# A gate under 128 registers is split only where it is wider than a regional
-# tree, and then at the widest gap along the longer side, where its registers
-# part. The MAC gates are left whole, since their clones lengthened the
-# divided clocks' insertion.
+# Registers on both sides of an SRAM are split first, whatever their count,
+# because no vertical wire crosses a macro and the leaf net to the far side
+# detours around the bank, with a slow edge at its end. A gap counts as
+# crossing an SRAM where it spans over half of the macro's height, since the
+# SRAM's own clock pin lies just inside its outline. A gate under 128
+# registers is then split only where it is wider than a regional tree, at the
+# widest gap along the longer side. The MAC gates are not split by width,
+# since their clones lengthened the divided clocks' insertion.
 proc sink_clusters {sinks max_count max_span} {
   set xs [lmap sink $sinks {lindex $sink 0}]
   set ys [lmap sink $sinks {lindex $sink 1}]
   set width [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
   set height [microns [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  set sorted [lsort -integer -index 1 $sinks]
+  set left [tcl::mathfunc::min {*}$xs]
+  set right [tcl::mathfunc::max {*}$xs]
+  set gap 0
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set low [lindex $sorted [expr {$i - 1}] 1]
+    set high [lindex $sorted $i 1]
+    if {$high - $low <= $gap} {
+      continue
+    }
+    foreach box $::macro_boxes {
+      lassign $box box_left box_bottom box_right box_top
+      set covered [expr {min($high, $box_top) - max($low, $box_bottom)}]
+      if {$covered > ($box_top - $box_bottom) / 2 && $box_left < $right && $box_right > $left} {
+        set gap [expr {$high - $low}]
+        set half $i
+      }
+    }
+  }
+  if {$gap > 0} {
+    return [concat [sink_clusters [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_span] \
+      [sink_clusters [lrange $sorted $half end] $max_count $max_span]]
+  }
+
   if {(max($width, $height) <= $max_span || !$::split_small) && ([llength $sinks] < 128 || [llength $sinks] <= $max_count)} {
     return [list $sinks]
   }
@@ -91,6 +119,15 @@ proc sink_clusters {sinks max_count max_span} {
   }
   concat [sink_clusters [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_span] \
     [sink_clusters [lrange $sorted $half end] $max_count $max_span]
+}
+
+# Note the SRAM outlines that the gated branches must not cross
+set ::macro_boxes [list]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
 }
 
 # Clone the root gates of wide branches, and place every gate at the middle
