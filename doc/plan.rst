@@ -348,14 +348,29 @@ Clock tree
 The tree is built from the floorplan in ``flow/cts.tcl``.
 The root cells (``div2``, ``div4`` and the three scan multiplexers) are fixed in the rows under
 the ``clk_core`` pin, and the dividers take their clock straight from the port.
-Every root gate is placed at the middle of its registers, and a gate whose registers spread over
-more than 700 um or number more than 600 is cloned once for each such group.
-The clones share the gate's enable, so each unit is still gated as one.
+Every root gate is placed at the middle of its registers, and a gate is cloned once for each
+group of its registers, on the same enable, so each unit is still gated as one.
+The registers are grouped in three steps:
+
+- Registers on both sides of an SRAM go to different groups, whatever their number.
+  No vertical wire crosses a macro, so a leaf net that reaches the far side of a bank detours
+  around it and gives a slow edge at its end.
+- A group of more than 600 registers, or of 128 or more that spread over more than 700 um, is
+  halved along its longer side.
+- A group of fewer than 128 registers that spreads over more than 700 um is split at the widest
+  gap between its registers along the longer side.
+  A MAC gate is split only where that gap is over 400 um, so that it gets a clone only beside a
+  few far registers, because clones of the MAC gates by count put the divided clocks later.
+
 The ungated ``clk_core`` trunk then reaches every region with the same buffer (``sg13g2_buf_16``),
 and each gate starts a local tree of at most three or four levels of the same buffer, with at
 most 8 loads a net.
 The tree builder's own delay buffers on ``clk_core`` are taken out, because it pads every branch
 to its own estimate of the deepest one.
+A leaf buffer more than 150 um from the median of its registers is moved there, with its dummy
+loads, where that lengthens its input wire by at most 150 um.
+A register still more than 150 um from its leaf goes to a leaf of the same local tree that is at
+most half as far and has fewer than 8 loads.
 
 The branches are then balanced on timed arrivals.
 An early branch gets a chain of ``sg13g2_buf_4`` ahead of its gate, and a late one takes its

@@ -15,6 +15,7 @@ set tap_buffer sg13g2_buf_8
 set cluster_size 8
 set gate_cluster_size 600
 set gate_cluster_span 700
+set mac_split_gap 400
 set cluster_diameter 60
 set leaf_move_distance 150
 set buffer_distance 400

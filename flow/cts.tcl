@@ -70,8 +70,10 @@ puts "Placed [llength $root_cells] clock cells under clk_core"
 # crossing an SRAM where it spans over half of the macro's height, since the
 # SRAM's own clock pin lies just inside its outline. A gate under 128
 # registers is then split only where it is wider than a regional tree, at the
-# widest gap along the longer side. The MAC gates are not split by width,
-# since their clones lengthened the divided clocks' insertion.
+# widest gap along the longer side. A MAC gate is split there only where
+# the gap is wider than 400 um, since clones of the MAC gates by count
+# lengthened the divided clocks' insertion, and a clone beside a few far
+# registers near the centre does not.
 proc sink_clusters {sinks max_count max_span} {
   set xs [lmap sink $sinks {lindex $sink 0}]
   set ys [lmap sink $sinks {lindex $sink 1}]
@@ -101,7 +103,7 @@ proc sink_clusters {sinks max_count max_span} {
       [sink_clusters [lrange $sorted $half end] $max_count $max_span]]
   }
 
-  if {(max($width, $height) <= $max_span || !$::split_small) && ([llength $sinks] < 128 || [llength $sinks] <= $max_count)} {
+  if {(max($width, $height) <= $max_span || (!$::split_small && [llength $sinks] >= 128)) && ([llength $sinks] < 128 || [llength $sinks] <= $max_count)} {
     return [list $sinks]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
@@ -115,6 +117,9 @@ proc sink_clusters {sinks max_count max_span} {
         set gap $step
         set half $i
       }
+    }
+    if {!$::split_small && $gap <= [dbu $::mac_split_gap]} {
+      return [list $sinks]
     }
   }
   concat [sink_clusters [lrange $sorted 0 [expr {$half - 1}]] $max_count $max_span] \
