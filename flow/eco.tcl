@@ -7,11 +7,17 @@ load_corners $start
 set block [ord::get_db_block]
 
 # Read the extracted parasitics of each corner
+# The starting database is extracted in a session of its own. Extracted in
+# this one, its wires read differently to the detailed router, which then
+# found some 480,000 violations and stopped on breaks in nets that the ECO had
+# not touched (DRT-0206), or on non-orthogonal wires (DRT-1010).
 set nominal $build/${start}_nominal.spef
 if {![file exists $nominal]} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $nominal
+  set folder $build/${start}_extract
+  exec env CHECK_LAYOUT=$build/$start.odb CHECK_SPEF_DIR=$folder \
+    openroad -no_init -no_splash -exit scripts/extract_corners.tcl >@ stdout 2>@ stderr
+  file rename -force $folder/nominal.spef $nominal
+  file delete -force $folder
 }
 set channel [open $nominal]
 set text [read $channel]
