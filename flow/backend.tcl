@@ -55,6 +55,24 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_layers {Metal2 Metal5}
 
 # Read the views of one corner or both
+# Stop where a net of two or more pins has no wire
+# The detailed router skips a net without guides silently.
+proc check_routed_nets {} {
+  set unrouted [list]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted] > 0} {
+    error "[llength $unrouted] nets of two or more pins have no wire: [lrange $unrouted 0 9]"
+  }
+  puts "Every net of two or more pins has a wire"
+}
+
 proc load_corners {name {corners {slow fast}}} {
   global build platform_dir cell_lib_slow macro_libs_slow cell_lib_fast macro_libs_fast
   define_corners {*}$corners

@@ -107,7 +107,12 @@ if {$mode eq "clock"} {
   # Bring the gated branches back to their arrivals on the extracted clock
   # The routed tree spreads the branches wider than its estimate did. Each
   # gate gains or loses buffers of its delay chain by the measured miss.
+  # The incremental route starts ahead of the edits. Started after them, it
+  # took the new nets as routed, and gave guides only to those whose cells the
+  # legalizer then moved, so the detailed router left the rest without wires.
   set plan [branch_plan]
+  remove_fillers
+  global_route -start_incremental
   set edits 0
   dict for {name average} [branch_means [dict get $plan groups]] {
     set gate [$block findInst $name]
@@ -117,11 +122,9 @@ if {$mode eq "clock"} {
   }
   if {$edits == 0} {
     puts "ECO: every branch is within its target, the database passes unchanged"
-    write_stage $result
+    file copy -force $build/$start.odb $build/$result.odb
     return
   }
-  remove_fillers
-  global_route -start_incremental
 } else {
   # Centre the divided and pclk trees on the core's window in shift
   # There they hang from the scan input of their multiplexer, and skew in
@@ -301,5 +304,6 @@ check_antennas -report_file $reports/${result}_antennas.txt
 global_connect
 check_supply_pins
 check_placement -verbose
+check_routed_nets
 
 write_stage $result

@@ -21,3 +21,5 @@ run,record,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 20,18_leaf_buffers.rst,eco,,,,0,,,leaf moves limited to short input wires (B): 62 CLK pins over 150 ps; skew 0.584 ns and latest clk_core register 2.856 ns at slow; not kept
 21,18_leaf_buffers.rst,eco,,,,0,,,as B with root gates cloned from 64 registers (C): 20 CLK pins over 150 ps; skew 0.664 ns and latest clk_core register 3.512 ns at slow; not kept
 22,18_leaf_buffers.rst,eco,,,,0,,,as B with the small clk_core gates split at the widest gap of their registers (D): 18 CLK pins over 150 ps; skew 0.540 ns; latest clk_core clk_rmii and clk_mii registers 2.921 2.974 and 2.947 ns at slow after the ECO clock pass; the candidate for the next release run
+23,19_sram_split.rst,eco,,,,0,,,as D with the gated branches split where their registers lie on both sides of an SRAM except on the MAC gates (E): 3 CLK pins over 150 ps all on the host MAC's receive gate; latest clk_core clk_rmii and clk_mii registers 2.625 2.949 and 3.084 ns at slow after the ECO clock pass
+24,20_split_tree_run.rst,signoff,0.219,0.000,0.058,0,0,872042,run at commit 9cb26e6 (E3: the SRAM split on every gate and the MAC gates split at gaps over 400 um): clock pin slew and every check-clocks target met; failed on 2 nets left unrouted by the ECO clock pass and on the views of release 1.0; idle power 16.3% of full load

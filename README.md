@@ -19,14 +19,20 @@ transmit halves of port A's and the host's MACs in the east strip, away from the
 `runs/clock_nets.png` shows the routed clock nets by layer (`make clock-picture`).
 
 **Status: release 1.0, not signed off.** The release run, one uninterrupted `make signoff`
-from a clean checkout of commit 4570e20 (run record "Release run at the final flow",
-`runs/signoff.csv`), ends with `SIGNOFF OPEN` (28 passed, open: clocks). It passes setup
-and hold in both modes at every corner, slew and capacitance, antennas, DRC, LVS,
-equivalence, IR drop, power, the comparison of the committed views and every function
-check, gate-level simulation included. `make checks` on the same build passes 21 of 22.
-Open, in `signoff/pending`: clock pin slew at the typical corner (57 pins), and the clock
-insertion targets at the slow corner from the project's own clock check. What release 1.0
-contains is in *Gabbro-MRP release 1.0*.
+from a clean checkout of commit 4570e20 (run record "Release run at the final flow"), ends
+with `SIGNOFF OPEN` (28 passed, open: clocks). It passes setup and hold in both modes at
+every corner, slew and capacitance, antennas, DRC, LVS, equivalence, IR drop, power, the
+comparison of the committed views and every function check, gate-level simulation
+included. What release 1.0 contains is in *Gabbro-MRP release 1.0*.
+
+The flow has moved on since. Its clock tree splits the gated branches where their registers
+lie on both sides of an SRAM (run record "Gated branches split at the SRAMs"). A whole run
+of commit 9cb26e6 (run record "Run at the split tree") met clock pin slew on every pin and
+every clock target of `make check-clocks`, insertion included, with setup +0.219 ns and
+hold +0.058 ns. It failed on two nets that the ECO's clock pass left unrouted, on the
+committed views, which are release 1.0's, and on idle power (16.3% of full load). The
+unrouted nets are fixed in the flow and judged at the clock pass only. These items, each
+with its figure, are in `signoff/pending`.
 
 The RTL is frozen. From here on, an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit.
@@ -35,20 +41,20 @@ finding or a failing test, named in its commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, both modes | slack at least 0 | +0.147 ns | release run |
-| Hold, slow and fast corners, both modes | slack at least 0 | +0.036 ns | release run |
-| Insertion delay, `clk_core` | 2.7 ns | latest register 2.981 ns (func) and 3.040 ns (shift) at the slow corner, 2.05 ns typical; not met at slow, since the far regions reach about 2.6 ns before balancing, and three attempts lowered it without reaching 2.7 ns | `make check-clocks`, release layout; run records "Clock structure from the floorplan", "ECO closure on the release layout" and "Leaf buffers moved to their registers" |
-| Insertion delay, divided clocks | 3.0 ns | 2.937 ns on `clk_rmii`, 3.010 ns on `clk_mii` (slow); `clk_mii` missed by 10 ps | `make check-clocks`, release layout |
-| Skew within each domain | 0.6 ns | `clk_core` 0.438 / 0.400 / 0.405 ns (slow / typical / fast) in func, 0.497 ns in shift at slow; divided and `pclk` at most 0.443 ns | `make check-clocks`, release layout |
-| Skew at crossing flip-flops | 0.6 ns | at most 0.328 ns to `clk_rmii` and 0.314 ns to `clk_mii` | `make check-clocks`, release layout |
-| Clock pin slew at the typical corner | 150 ps | 393 ps, 57 of 6,635 pins over; not met, and ten attempts at the tree and ECO stages broke skew or left pins over; the best (run record "Leaf buffers moved to their registers", D) left 18 at the clock pass and was judged too late for a release run | release run (clocks check); run records "Clock structure from the floorplan", "ECO closure on the release layout" and "Leaf buffers moved to their registers" |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, both modes | slack at least 0 | +0.147 ns (release 1.0); +0.219 ns (9cb26e6) | release run; run at the split tree |
+| Hold, slow and fast corners, both modes | slack at least 0 | +0.036 ns (release 1.0); +0.058 ns (9cb26e6) | release run; run at the split tree |
+| Insertion delay, `clk_core` | 2.7 ns | latest register 2.625 ns in func and in shift at the slow corner (9cb26e6); release 1.0 missed it at 2.981 ns (func) and 3.040 ns (shift) | `make check-clocks`, run at the split tree; release layout |
+| Insertion delay, divided clocks | 3.0 ns | 2.944 ns on `clk_rmii`, 2.808 ns on `clk_mii` at slow (9cb26e6); release 1.0 missed `clk_mii` at 3.010 ns | `make check-clocks`, run at the split tree; release layout |
+| Skew within each domain | 0.6 ns | `clk_core` 0.443 / 0.325 / 0.263 ns (slow / typical / fast) in func, 0.443 ns in shift at slow; divided and `pclk` at most 0.260 ns (9cb26e6) | `make check-clocks`, run at the split tree |
+| Skew at crossing flip-flops | 0.6 ns | at most 0.306 ns to `clk_rmii` and 0.368 ns to `clk_mii` in func, 0.345 ns in shift (9cb26e6) | `make check-clocks`, run at the split tree |
+| Clock pin slew at the typical corner | 150 ps | met on every pin in both modes (9cb26e6); release 1.0 missed it on 57 of 6,635 pins (393 ps) | run at the split tree (clocks check); release run |
 | Slew and capacitance | Liberty limits | met at every corner in both modes | release run (electrical check) |
 | Antennas | none | none | release run |
 | Aspect ratio | 1.4:1 | 2148.48 um by 1534.68 um (1.400) | `make floorplan` |
 | Starting utilization | 54% | 53.9% | `make scan` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing on TopMetal2 | release run, `make check-topmetal2` |
 | Static IR drop per rail | 3% | passed, fed at the chip's TopMetal2 crossings | release run |
-| Idle standard-cell power | 15% of full load | 14.9% (idle and full load in the integration notes, typical corner) | `make check-power`, release layout |
+| Idle standard-cell power | 15% of full load | 14.9% in release 1.0; 16.3% (4.929 of 30.152 mW) at 9cb26e6, not met | `make check-power`, release layout; run at the split tree |
 | Line rate, three ports at once, 64-byte frames | 100% | 100% | bench `test=workload` |
 | Forwarding decision without contention | 10 cycles | 6 | bench `test=latency` |
 | Flush of the dynamic entries | 1,040 cycles | 530 | bench `test=flush` |
@@ -60,12 +66,12 @@ finding or a failing test, named in its commit.
 
 The release run is `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout
 of commit 4570e20. It ran from synthesis to the verdict in 3 hours 15 minutes with nothing
-run by hand. The ECO stage retried its shift, func and closing passes with 4 threads after
-the detailed router stopped with 8, and its final database is the same, to the checksum,
-as that of the second release run (run records "Second release run" and "Release run at
-the final flow"). Later commits change documents, run records and the reasons in the
-pending list only. The figures marked "release layout" come from the project's own
-checks, run by `make signoff` on that layout. The paths between each pair of synchronous
+run by hand (run record "Release run at the final flow"). The run at the split tree is the
+same command from a clean checkout of commit 9cb26e6, in 3 hours 20 minutes (run record
+"Run at the split tree"), and `runs/signoff.csv` holds its figures. Later commits change
+the ECO stage, documents and run records. The figures marked "release layout" and "run at
+the split tree" come from the project's own checks, run by `make signoff` on that layout.
+The paths between each pair of synchronous
 clocks, with worst setup and hold at each corner in each mode, are in
 `runs/clock_pairs.txt` (`make check-clock-pairs`). Insertion and skew are the project's own measurements,
 because the command judges clock latency only at the port registers.
