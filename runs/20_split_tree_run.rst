@@ -134,8 +134,9 @@ What is open
 - Idle power at 16.3% of full load, against 15%. The clock network took 4.359 mW idle and
   18.032 mW at full load, against 4.208 and 19.920 mW in release 1.0, so the ratio rose
   mostly because full load fell. Meeting 15% needs about 0.41 mW less idle power. The
-  balance chains ahead of the root gates (``clock_branch_*``, 101 ``sg13g2_buf_4`` from
-  the ECO alone) toggle while the gates are closed; the same delay after each gate's
-  output would be gated. This was read from the reports and not tried.
+  balance chains ahead of the root gates (``clock_branch_delay*`` from the tree stage and
+  ``clock_branch_eco*``, 101 ``sg13g2_buf_4`` from the ECO alone) toggle while the gates
+  are closed, and the same delay after each gate's output would be gated. This was read
+  from the scripts and reports and not tried.
 - The committed views, which are committed again from the next whole run that passes.
 - A whole run of the current flow.
