@@ -99,7 +99,7 @@ The main make targets are:
 | `make signoff` | Every stage from a clean tree to GDS, the hand-off views, then the sign-off command and `make checks` side by side on that build |
 | `make picture`, `make clock-picture` | The pictures of the final layout in `runs/` |
 
-`.ci/run` runs everything that CI runs, in about 9 minutes on the project's machine.
+`.ci/run` runs everything that CI runs, in about 10 minutes on the project's machine.
 A stage reruns only when the content of its inputs changes, and `THREADS` pins the thread
 count (4 by default).
 
