@@ -375,6 +375,12 @@ most half as far and has fewer than 8 loads.
 The branches are then balanced on timed arrivals.
 An early branch gets a chain of ``sg13g2_buf_4`` ahead of its gate, and a late one takes its
 gate's clock from an earlier net of the trunk.
+After the tree stage's timing repair each chain is rewired, in place, behind its gate, where the
+gate's enable keeps 0.5 ns of setup slack beyond the chain's delay, so that the chain stops with
+the gate (see Power).
+Where the chain's input wire is longer than 150 um, its first buffer stays ahead, beside the
+gate, so that the long wire does not set the slew at the gate's clock pin.
+The ECO's clock pass adds or removes buffers on the same side of the gate as the chain.
 The core branches go to the 90th percentile of their mean arrivals, the gated branches of each
 divided clock and of ``pclk`` to the latest of theirs, and the bridges' branches part of the way
 (at most 0.15 ns) from the core's arrival towards the divided clocks'.
@@ -792,6 +798,11 @@ Each one is an ``sg13g2_slgcp_1`` behind ``clock_gate``, and its enable follows 
 *Gabbro-MRP units*.
 The delay of a gate is inside the insertion targets, and the tree under each gate is balanced
 to the same insertion as the ungated sinks of its domain.
+The buffers that delay an early gated branch to that insertion sit behind its gate, not ahead
+of it: ahead of the gate they toggle every cycle, and in the run at the split tree (run record
+"Run at the split tree") the 220 of them ahead of the gates drew 0.99 mW of the 4.93 mW idle
+power.
+A chain stays ahead only where the gate's enable would keep less than 0.5 ns of setup slack.
 
 .. list-table::
    :header-rows: 1

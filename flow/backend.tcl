@@ -28,6 +28,10 @@ set clock_wire_length 1000
 set balance_buffer sg13g2_buf_4
 set balance_step 0.12
 set balance_tolerance 0.12
+# A gated branch's delay chain goes behind its gate, where it stops with the
+# gate, when the gate's enable keeps this much setup slack beyond the chain's
+# delay; otherwise ahead of the gate, where it toggles every cycle.
+set gate_chain_margin 0.5
 set balance_percentile 0.9
 set bridge_offset 0.15
 set fast_window 0.55
@@ -500,9 +504,29 @@ proc route_in_detail {drc_report} {
   global reports route_retries
   set block [ord::get_db_block]
   set transcript $reports/detailed_route_transcript.txt
+  set global_again 0
   for {set attempt 0} {$attempt < $route_retries} {incr attempt} {
     if {![catch {tee -file $transcript [list detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1]} message]} {
       return
+    }
+
+    # Congested guides (DRT-0352)
+    # An incremental global route can end congested (GRT-0115) without a
+    # report, and the guides that it, or the antenna repair after it, writes
+    # then carry the congestion mark, which the detailed router refuses before
+    # it changes any wire. The whole design is routed globally once more, with
+    # the global router's full overflow iterations, and the detailed router
+    # again routes only the nets without wires.
+    if {[string match *DRT-0352* $message] && !$global_again} {
+      set global_again 1
+      set report $reports/global_route_again_congestion.rpt
+      file delete -force $report
+      puts "Detailed route refused congested guides (DRT-0352): the whole design is routed globally again"
+      global_route -allow_congestion -congestion_report_file $report
+      if {[file exists $report]} {
+        error "global route overflows, see $report"
+      }
+      continue
     }
     set channel [open $transcript]
     set text [read $channel]
@@ -669,8 +693,108 @@ proc branch_means {groups} {
   return $means
 }
 
+# Whether a gated branch's delay chain goes behind its gate
+# Behind the gate the chain stops with the gate, so it draws no power while
+# the branch is idle, but the gate takes its clock earlier by the chain's
+# delay, and its enable loses that much setup slack. The chain goes behind
+# when the enable keeps gate_chain_margin beyond the added delay, and where
+# one part of the chain is behind already, the rest follows. A delay of inf
+# asks only whether a chain is behind already.
+# The scan enable input (SCE) is not read: scan_en is constant in both modes
+# of sign-off, and the paths that the flow times to it with scan_en free are
+# repaired like any other.
+proc chain_behind_gate {gate delay} {
+  global gate_chain_margin
+  set output [[$gate findITerm GCLK] getNet]
+  set loads [list]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [string match clock_branch_* [[[lindex $loads 0] getInst] getName]]} {
+    return 1
+  }
+  if {$delay eq "inf"} {
+    return 0
+  }
+  set slack [get_property [get_pins [string map {\\ ""} [$gate getName]]/GATE] slack_max]
+  expr {$slack ne "" && $slack >= $delay + $gate_chain_margin}
+}
+
+# Put each gated branch's delay chain behind its gate where the enable allows
+# The chain is rewired in place: the gate takes the chain's input net, drives
+# the chain's head, and the chain's last buffer drives the branch. No cell
+# moves, and the chain stays beside the gate. Called on a repaired database,
+# whose enable slack stands. Returns the number of chains moved.
+proc move_chains_behind_gates {} {
+  global leaf_move_distance
+  set block [ord::get_db_block]
+  set moved 0
+  set kept 0
+  set heads 0
+  foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set chain [list]
+    set net [$clock_pin getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match clock_branch_* [[$driver getInst] getName]] || [llength [$net getITerms]] != 2} {
+        break
+      }
+      set chain [linsert $chain 0 [$driver getInst]]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    # Where the chain's input wire is long, its first buffer stays ahead and
+    # beside the gate, so that the long wire does not set the gate's clock
+    # pin slew.
+    if {[llength $chain] > 0} {
+      set driver [[[[lindex $chain 0] findITerm A] getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        lassign [[$driver getInst] getLocation] x0 y0
+        lassign [$gate getLocation] x1 y1
+        if {[microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] > $leaf_move_distance} {
+          set chain [lrange $chain 1 end]
+          incr heads
+        }
+      }
+    }
+    if {[llength $chain] == 0} {
+      continue
+    }
+    set first [lindex $chain 0]
+    set last [lindex $chain end]
+    set cell [string map {\\ ""} [$gate getName]]
+    set delay [expr {[get_property [get_pins $cell/CLK] arrival_max_rise] - [late_arrival [$first findITerm A]]}]
+    if {![chain_behind_gate $gate $delay]} {
+      incr kept
+      continue
+    }
+    set upstream [[$first findITerm A] getNet]
+    set tail [[$last findITerm X] getNet]
+    set output [$gate findITerm GCLK]
+    set branch [$output getNet]
+    $clock_pin disconnect
+    [$first findITerm A] disconnect
+    [$last findITerm X] disconnect
+    $output disconnect
+    $clock_pin connect $upstream
+    $output connect $tail
+    [$first findITerm A] connect $tail
+    [$last findITerm X] connect $branch
+    incr moved
+  }
+  estimate_parasitics -placement
+  puts "Delay chains: $moved moved behind their gates, $kept kept ahead for the enable's setup slack, $heads first buffers kept ahead for a long input wire"
+  return $moved
+}
+
 # Bring every branch to its target
-# An early gated branch gets a chain of buffers ahead of its gate, and an
+# An early gated branch gets a chain of buffers ahead of its gate, which
+# move_chains_behind_gates later puts behind it where timing allows, and an
 # early branch without a gate one at the head of each of its leaf nets, or
 # at each load where a net's loads lie apart, so that no delay buffer drives a
 # long wire. A late

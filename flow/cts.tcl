@@ -525,6 +525,17 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+
+# Put the gated branches' delay chains behind their gates
+# Ahead of a gate a chain toggles every cycle, idle or not, and the chains
+# drew a fifth of the idle power. Behind the gate it stops with the gate.
+# The enables' slack is read on the repaired database, and a chain stays
+# ahead where the gate's enable would keep less than gate_chain_margin. The
+# paths from scan_en, which the flow times free, to the gates' scan enables
+# lose the same and are repaired again.
+if {[move_chains_behind_gates] > 0} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

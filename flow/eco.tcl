@@ -52,34 +52,83 @@ foreach inst [$block getInsts] {
 }
 set rewired [list]
 
-# Add or remove buffers of a branch's delay chain ahead of its clock pin by
-# the branch's miss, edited in the database, so that the timer keeps the
-# extracted parasitics of every other net. Returns 1 if the branch changed.
-proc pad_branch {name clock_pin average target} {
-  global balance_buffer balance_step balance_tolerance rewired
+# One buffer of a delay chain, placed at x y, from net input to net output
+proc chain_buffer {name x y input output} {
+  global balance_buffer
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $balance_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $balance_buffer] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  foreach supply {VDD VSS} {
+    [$buffer findITerm $supply] connect [$block findNet $supply]
+  }
+  return $buffer
+}
+
+# Add or remove buffers of a branch's delay chain by the branch's miss, edited
+# in the database, so that the timer keeps the extracted parasitics of every
+# other net. The chain is ahead of the clock pin, or behind the gate where
+# the gate is given and chain_behind_gate puts it there. Returns 1 if the
+# branch changed.
+proc pad_branch {name clock_pin average target {gate NULL}} {
+  global balance_step balance_tolerance rewired
+  set block [ord::get_db_block]
   set miss [expr {$target - $average}]
   set count [expr {int(abs($miss) / $balance_step + 0.5)}]
   if {abs($miss) <= $balance_tolerance / 2 || $count == 0} {
     return 0
   }
+  # Buffers come off the chain where it is: behind the gate if any part of it is.
+  if {$gate eq "NULL"} {
+    set behind 0
+  } elseif {$miss > 0} {
+    set behind [chain_behind_gate $gate [expr {$count * $balance_step}]]
+  } else {
+    set behind [chain_behind_gate $gate inf]
+  }
   lassign [[$clock_pin getInst] getLocation] x y
   set prefix clock_branch_eco_[regsub -all {[^A-Za-z0-9]+} $name _]
   set done 0
   for {set i 0} {$i < $count} {incr i} {
+    if {$behind} {
+      # The gate drives the chain, and the chain's last buffer the branch
+      set output [$gate findITerm GCLK]
+      set net [$output getNet]
+      if {$miss > 0} {
+        set head [odb::dbNet_create $block ${prefix}_net_$i]
+        $head setSigType CLOCK
+        $output disconnect
+        $output connect $head
+        chain_buffer ${prefix}_$i $x $y $head $net
+        lappend rewired $net
+      } else {
+        set loads [list]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+          }
+        }
+        if {[llength $loads] != 1 || ![string match clock_branch_* [[[lindex $loads 0] getInst] getName]]} {
+          break
+        }
+        set buffer [[lindex $loads 0] getInst]
+        set downstream [[$buffer findITerm X] getNet]
+        odb::dbInst_destroy $buffer
+        $output disconnect
+        odb::dbNet_destroy $net
+        $output connect $downstream
+        lappend rewired $downstream
+      }
+      incr done
+      continue
+    }
     set net [$clock_pin getNet]
     if {$miss > 0} {
-      set buffer [odb::dbInst_create $block $master ${prefix}_$i]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
       set output [odb::dbNet_create $block ${prefix}_net_$i]
       $output setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $output
-      foreach supply {VDD VSS} {
-        [$buffer findITerm $supply] connect [$block findNet $supply]
-      }
+      chain_buffer ${prefix}_$i $x $y $net $output
       $clock_pin disconnect
       $clock_pin connect $output
       lappend rewired $net
@@ -98,8 +147,8 @@ proc pad_branch {name clock_pin average target} {
     }
     incr done
   }
-  puts [format "Branch %s: mean %.3f ns, target %.3f ns, %s %d buffers" $name $average \
-    $target [expr {$miss > 0 ? "added" : "removed"}] $done]
+  puts [format "Branch %s: mean %.3f ns, target %.3f ns, %s %d buffers %s" $name $average \
+    $target [expr {$miss > 0 ? "added" : "removed"}] $done [expr {$behind ? "behind the gate" : "ahead"}]]
   return [expr {$done > 0}]
 }
 
@@ -117,7 +166,7 @@ if {$mode eq "clock"} {
   dict for {name average} [branch_means [dict get $plan groups]] {
     set gate [$block findInst $name]
     if {$gate ne "NULL"} {
-      incr edits [pad_branch $name [$gate findITerm CLK] $average [dict get $plan targets $name]]
+      incr edits [pad_branch $name [$gate findITerm CLK] $average [dict get $plan targets $name] $gate]
     }
   }
   if {$edits == 0} {
