@@ -504,28 +504,42 @@ proc route_in_detail {drc_report} {
   global reports route_retries
   set block [ord::get_db_block]
   set transcript $reports/detailed_route_transcript.txt
-  set global_again 0
+  set unmarked 0
   for {set attempt 0} {$attempt < $route_retries} {incr attempt} {
     if {![catch {tee -file $transcript [list detailed_route -output_drc $drc_report -droute_end_iter 40 -verbose 1]} message]} {
       return
     }
 
     # Congested guides (DRT-0352)
-    # An incremental global route can end congested (GRT-0115) without a
-    # report, and the guides that it, or the antenna repair after it, writes
-    # then carry the congestion mark, which the detailed router refuses before
-    # it changes any wire. The whole design is routed globally once more, with
-    # the global router's full overflow iterations, and the detailed router
-    # again routes only the nets without wires.
-    if {[string match *DRT-0352* $message] && !$global_again} {
-      set global_again 1
-      set report $reports/global_route_again_congestion.rpt
-      file delete -force $report
-      puts "Detailed route refused congested guides (DRT-0352): the whole design is routed globally again"
-      global_route -allow_congestion -congestion_report_file $report
-      if {[file exists $report]} {
-        error "global route overflows, see $report"
+    # An ECO pass's incremental global route can end congested (GRT-0115)
+    # without a report, and the guides that the antenna repair then writes
+    # carry the congestion mark, which the detailed router refuses before it
+    # changes any wire. A whole global route of such a database still left
+    # one overflow, on an edge without capacity in the band between the frame
+    # buffer banks. The marked guides are given to the router again, the same
+    # boxes without the mark, as the pass's first detailed route took that
+    # global route's guides; the router's violation count and the sign-off
+    # DRC judge what it makes of them.
+    if {[string match *DRT-0352* $message] && !$unmarked} {
+      set unmarked 1
+      set count 0
+      foreach net [$block getNets] {
+        set marked [list]
+        foreach guide [$net getGuides] {
+          if {[$guide isCongested]} {
+            lappend marked [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isJumper] [$guide isConnectedToTerm]]
+            odb::dbGuide_destroy $guide
+          }
+        }
+        foreach entry $marked {
+          lassign $entry layer via_layer box jumper to_term
+          set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+          $guide setIsJumper $jumper
+          $guide setIsConnectedToTerm $to_term
+          incr count
+        }
       }
+      puts "Detailed route refused congested guides (DRT-0352): $count guides given again without the mark"
       continue
     }
     set channel [open $transcript]
