@@ -799,9 +799,9 @@ Each one is an ``sg13g2_slgcp_1`` behind ``clock_gate``, and its enable follows 
 The delay of a gate is inside the insertion targets, and the tree under each gate is balanced
 to the same insertion as the ungated sinks of its domain.
 The buffers that delay an early gated branch to that insertion sit behind its gate, not ahead
-of it: ahead of the gate they toggle every cycle, and in the run at the split tree (run record
-"Run at the split tree") the 220 of them ahead of the gates drew 0.99 mW of the 4.93 mW idle
-power.
+of it: ahead of the gate they toggle every cycle, and in the run at the split tree the 220 of
+them ahead of the gates drew 0.99 mW of the 4.93 mW idle power (run record "Delay chains behind
+the gates").
 A chain stays ahead only where the gate's enable would keep less than 0.5 ns of setup slack.
 
 .. list-table::

@@ -140,3 +140,45 @@ that shift pass:
 The router's own count and the sign-off DRC judge what it made of those guides. Why the
 incremental global route ends congested in that band, where the routing stage's whole global
 route had no overflow, was not found.
+
+The build of the views
+----------------------
+
+The committed LEF and timing models come from ``make handoff`` on a build of commit 8198741
+with the detailed route of commit b2f8119, at 8 threads, from the stitched database of the run
+at commit 852ae5d (the stages up to it are unchanged). Its tree stage put 42 chains behind
+their gates and kept 23 first buffers ahead for a long input wire; its clock pass added 109
+buffers, and all four ECO passes routed at the first try, the shift pass through the DRT-0352
+handling above. The ECO's reports give setup +0.156 ns and hold +0.197 ns at slow and
++0.047 ns at fast in func. On that build:
+
+.. code-block:: text
+
+   idle / full load, standard cells: 13.7% (limit 15%)
+   clock network share of standard-cell power: idle 85.8%, full load 59.2%
+   check-power: PASS, idle at 13.7% of full load, clock network 85.8% of idle and 59.2% of full load
+
+   chains ahead       28 buffers   0.1101 mW
+   chains behind     200 buffers   0.0025 mW
+   chains ungated    336 buffers   1.5162 mW
+
+Idle standard-cell power fell from 4.929 to 4.062 mW, and the clock network's idle share from
+4.359 to 3.485 mW; full load is 29.707 mW. The 200 buffers behind the gates draw 2.5 uW idle.
+The 336 buffers at the heads of the ungated branches are now the largest single part of the
+idle clock power, at 1.52 mW.
+
+``signoff run signoff/gabbro_mrp.toml -j 4`` on that build, with these views and the pending
+list of commit 061bdd0 in place (a run of the sign-off command alone, not ``make signoff``):
+
+.. code-block:: text
+
+   FAIL  record       21 of 22 items passed, 0 s
+           fail excepted_endpoints: 13932, recorded as 13942 (within 0.02)
+   SIGNOFF FAIL gabbro_mrp (not signed off): 29 passed; failed: record; not applicable: lock,
+   frozen, levels, faults
+
+``record`` compares the run's figures with ``runs/signoff.csv``, which holds the run at the
+split tree; the count of endpoints under timing exceptions moved from 13,942 to 13,932. Every
+other check passed, ``rebuilt``, ``routing``, ``lvs``, ``parasitics`` and ``clocks`` included.
+Its figures: setup +0.249 ns, hold +0.052 ns, power 29.294 mW at the workload, cell area
+871,860 um2, wire length 3,496,500 um.

@@ -23,3 +23,10 @@ run,record,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 22,18_leaf_buffers.rst,eco,,,,0,,,as B with the small clk_core gates split at the widest gap of their registers (D): 18 CLK pins over 150 ps; skew 0.540 ns; latest clk_core clk_rmii and clk_mii registers 2.921 2.974 and 2.947 ns at slow after the ECO clock pass; the candidate for the next release run
 23,19_sram_split.rst,eco,,,,0,,,as D with the gated branches split where their registers lie on both sides of an SRAM except on the MAC gates (E): 3 CLK pins over 150 ps all on the host MAC's receive gate; latest clk_core clk_rmii and clk_mii registers 2.625 2.949 and 3.084 ns at slow after the ECO clock pass
 24,20_split_tree_run.rst,signoff,0.219,0.000,0.058,0,0,872042,run at commit 9cb26e6 (E3: the SRAM split on every gate and the MAC gates split at gaps over 400 um): clock pin slew and every check-clocks target met; failed on 2 nets left unrouted by the ECO clock pass and on the views of release 1.0; idle power 16.3% of full load
+25,21_gate_chains.rst,eco,,,,,,,run at commit 852ae5d: stopped in the ECO shift pass on DRT-0352 in the first antenna round after an incremental global route that ended congested (GRT-0115) in both tries; not taken further
+26,21_gate_chains.rst,cts,-5.318,,,,,,delay chains put behind the gates while balancing: the enable slack before repair kept 84 of 128 buffers ahead; stopped at the tree stage
+27,21_gate_chains.rst,cts,-0.056,,,,,,all 48 chains behind on the repaired enable slack without a second repair: scan_en to a gate's scan enable at -0.056 ns; stopped at the tree stage
+28,21_gate_chains.rst,cts,,,,,,,enable and scan enable slack both read: 24 of 48 chains behind; stopped at the tree stage
+29,21_gate_chains.rst,eco,,,,,,,all chains behind with a second repair: every check-clocks target met at the ECO clock pass; 1 clock pin at 217 ps at typical on the host MAC receive gate behind a 931 um wire; not kept
+30,21_gate_chains.rst,eco,,,,,,,first buffer kept ahead past 400 um: every check-clocks target met at the ECO clock pass; 1 clock pin at 222 ps on u_gate_fwd.u_cell_1 behind a 304 um wire; not kept
+31,21_gate_chains.rst,eco,0.249,0.000,0.052,0,0,871860,first buffer kept ahead past 150 um (8198741 with the DRT-0352 handling of b2f8119): the build of the committed views; signoff run on it passed 29 checks and failed only record; idle power 13.7% of full load

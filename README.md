@@ -26,13 +26,13 @@ comparison of the committed views and every function check, gate-level simulatio
 included. What release 1.0 contains is in *Gabbro-MRP release 1.0*.
 
 The flow has moved on since. Its clock tree splits the gated branches where their registers
-lie on both sides of an SRAM (run record "Gated branches split at the SRAMs"). A whole run
-of commit 9cb26e6 (run record "Run at the split tree") met clock pin slew on every pin and
-every clock target of `make check-clocks`, insertion included, with setup +0.219 ns and
-hold +0.058 ns. It failed on two nets that the ECO's clock pass left unrouted, on the
-committed views, which are release 1.0's, and on idle power (16.3% of full load). The
-unrouted nets are fixed in the flow and judged at the clock pass only. These items, each
-with its figure, are in `signoff/pending`.
+lie on both sides of an SRAM (run record "Gated branches split at the SRAMs"), and puts the
+delay chains that balance the gated branches behind their gates, where they stop with the
+gate (run record "Delay chains behind the gates"). The committed views come from a build of
+that flow. The sign-off command, run on that build (`signoff run`, not a whole `make signoff`),
+passed 29 checks and failed only `record`, which compares the figures with the last recorded
+run, and `make check-power` passed at 13.7% of full load. The whole run that judges this
+state is `make signoff` from a clean checkout of commit 061bdd0, which is not recorded yet.
 
 The RTL is frozen. From here on, an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit.
@@ -41,20 +41,20 @@ finding or a failing test, named in its commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, both modes | slack at least 0 | +0.147 ns (release 1.0); +0.219 ns (9cb26e6) | release run; run at the split tree |
-| Hold, slow and fast corners, both modes | slack at least 0 | +0.036 ns (release 1.0); +0.058 ns (9cb26e6) | release run; run at the split tree |
-| Insertion delay, `clk_core` | 2.7 ns | latest register 2.625 ns in func and in shift at the slow corner (9cb26e6); release 1.0 missed it at 2.981 ns (func) and 3.040 ns (shift) | `make check-clocks`, run at the split tree; release layout |
-| Insertion delay, divided clocks | 3.0 ns | 2.944 ns on `clk_rmii`, 2.808 ns on `clk_mii` at slow (9cb26e6); release 1.0 missed `clk_mii` at 3.010 ns | `make check-clocks`, run at the split tree; release layout |
-| Skew within each domain | 0.6 ns | `clk_core` 0.443 / 0.325 / 0.263 ns (slow / typical / fast) in func, 0.443 ns in shift at slow; divided and `pclk` at most 0.260 ns (9cb26e6) | `make check-clocks`, run at the split tree |
-| Skew at crossing flip-flops | 0.6 ns | at most 0.306 ns to `clk_rmii` and 0.368 ns to `clk_mii` in func, 0.345 ns in shift (9cb26e6) | `make check-clocks`, run at the split tree |
-| Clock pin slew at the typical corner | 150 ps | met on every pin in both modes (9cb26e6); release 1.0 missed it on 57 of 6,635 pins (393 ps) | run at the split tree (clocks check); release run |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, both modes | slack at least 0 | +0.147 ns (release 1.0); +0.249 ns (061bdd0) | release run; build of the views (run record 21) |
+| Hold, slow and fast corners, both modes | slack at least 0 | +0.036 ns (release 1.0); +0.052 ns (061bdd0) | release run; build of the views (run record 21) |
+| Insertion delay, `clk_core` | 2.7 ns | latest register 2.595 ns in func and in shift at the slow corner (061bdd0); release 1.0 missed it at 2.981 ns (func) and 3.040 ns (shift) | `make check-clocks`, build of the views (run record 21); release layout |
+| Insertion delay, divided clocks | 3.0 ns | 2.924 ns on `clk_rmii`, 2.808 ns on `clk_mii` at slow (061bdd0); release 1.0 missed `clk_mii` at 3.010 ns | `make check-clocks`, build of the views (run record 21); release layout |
+| Skew within each domain | 0.6 ns | `clk_core` 0.546 / 0.339 / 0.260 ns (slow / typical / fast) in func, 0.546 ns in shift at slow; divided and `pclk` at most 0.286 ns (061bdd0) | `make check-clocks`, build of the views (run record 21) |
+| Skew at crossing flip-flops | 0.6 ns | at most 0.299 ns to `clk_rmii` and 0.370 ns to `clk_mii` in func, 0.362 ns in shift (061bdd0) | `make check-clocks`, build of the views (run record 21) |
+| Clock pin slew at the typical corner | 150 ps | met on every pin in both modes (061bdd0); release 1.0 missed it on 57 of 6,635 pins (393 ps) | build of the views (run record 21) (clocks check); release run |
 | Slew and capacitance | Liberty limits | met at every corner in both modes | release run (electrical check) |
 | Antennas | none | none | release run |
 | Aspect ratio | 1.4:1 | 2148.48 um by 1534.68 um (1.400) | `make floorplan` |
 | Starting utilization | 54% | 53.9% | `make scan` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing on TopMetal2 | release run, `make check-topmetal2` |
 | Static IR drop per rail | 3% | passed, fed at the chip's TopMetal2 crossings | release run |
-| Idle standard-cell power | 15% of full load | 14.9% in release 1.0; 16.3% (4.929 of 30.152 mW) at 9cb26e6, not met | `make check-power`, release layout; run at the split tree |
+| Idle standard-cell power | 15% of full load | 13.7% (4.062 of 29.707 mW) at 061bdd0; 14.9% in release 1.0 | `make check-power`, build of the views (run record 21); release layout |
 | Line rate, three ports at once, 64-byte frames | 100% | 100% | bench `test=workload` |
 | Forwarding decision without contention | 10 cycles | 6 | bench `test=latency` |
 | Flush of the dynamic entries | 1,040 cycles | 530 | bench `test=flush` |
@@ -68,9 +68,11 @@ The release run is `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean c
 of commit 4570e20. It ran from synthesis to the verdict in 3 hours 15 minutes with nothing
 run by hand (run record "Release run at the final flow"). The run at the split tree is the
 same command from a clean checkout of commit 9cb26e6, in 3 hours 20 minutes (run record
-"Run at the split tree"), and `runs/signoff.csv` holds its figures. Later commits change
-the ECO stage, documents and run records. The figures marked "release layout" and "run at
-the split tree" come from the project's own checks, run by `make signoff` on that layout.
+"Run at the split tree"), and `runs/signoff.csv` holds its figures. The figures marked
+"release layout" come from the project's own checks, run by `make signoff` on that layout.
+Those marked "build of the views" come from a build whose flow files are those of commit
+061bdd0, made at 8 threads as run record "Delay chains behind the gates" describes: the
+sign-off command and `make check-clocks` and `make check-power` were run on it by hand.
 The paths between each pair of synchronous
 clocks, with worst setup and hold at each corner in each mode, are in
 `runs/clock_pairs.txt` (`make check-clock-pairs`). Insertion and skew are the project's own measurements,
