@@ -128,7 +128,7 @@ measured from each clock's port in the ``func`` mode.
 The targets are 2.7 ns for ``clk_core`` and 3.0 ns for the divided clocks
 (*Gabbro-MRP plan*, "Clocks").
 
-.. list-table:: Insertion delay in ns, ``make check-clocks`` on the final layout of the release run
+.. list-table:: Insertion delay in ns, ``make check-clocks`` on the final layout of the run at commit 061bdd0
    :header-rows: 1
 
    * - Clock, from port
@@ -138,29 +138,29 @@ The targets are 2.7 ns for ``clk_core`` and 3.0 ns for the divided clocks
      - Fast (1.32 V, -40 C)
    * - ``clk_core``, from ``clk_core``
      - 5,890 registers
-     - 2.543 to 2.981
-     - 1.653 to 2.052
-     - 1.098 to 1.503
+     - 2.050 to 2.595
+     - 1.345 to 1.684
+     - 0.924 to 1.184
    * - ``clk_core``, from ``clk_core``
      - 12 SRAM clock pins
-     - 2.300 to 2.940
-     - 1.488 to 2.045
-     - 1.021 to 1.494
+     - 1.952 to 2.150
+     - 1.239 to 1.428
+     - 0.835 to 1.003
    * - ``clk_rmii``, from ``clk_core``
      - 432 registers
-     - 2.658 to 2.937
-     - 1.696 to 1.871
-     - 1.138 to 1.280
+     - 2.638 to 2.924
+     - 1.694 to 1.860
+     - 1.139 to 1.272
    * - ``clk_mii``, from ``clk_core``
      - 222 registers
-     - 2.568 to 3.010
-     - 1.663 to 1.983
-     - 1.139 to 1.383
+     - 2.707 to 2.808
+     - 1.722 to 1.804
+     - 1.159 to 1.228
    * - ``pclk``, from ``pclk``
      - 89 registers
-     - 1.321 to 1.459
-     - 0.840 to 0.910
-     - 0.562 to 0.611
+     - 1.341 to 1.480
+     - 0.852 to 0.922
+     - 0.570 to 0.618
 
 The phase of the forwarded clocks after reset is checked by ``make check-clock-phase``, a
 four-state simulation (Icarus) of the RTL, and by ``make check-clock-phase-netlist``, the
@@ -180,7 +180,8 @@ Paths between synchronous clocks
 ``make check-clock-pairs`` times every pair of ``clk_core``, ``clk_rmii``, ``clk_mii`` and the
 four forwarded clocks on the final layout with its extracted parasitics, at each corner in
 each mode, one session each.
-The worst of each pair over the corners and modes, from the release run's layout, is
+The worst of each pair over the corners and modes, from the layout of the run at commit
+061bdd0, is
 below.
 The report of every pair at each corner and mode, with the endpoint counts and the start and
 end of each worst path, is ``runs/clock_pairs_corners.txt``, and every pair meets timing.
@@ -327,9 +328,10 @@ It leaves out:
 ``make handoff-compare`` times the block with its parasitics in one session and the abstract
 with the model in another, at each corner, and fails when a port differs by more than 50 ps,
 the hold uncertainty of the ``func`` mode.
-On the release run's layout the largest difference of one port was 17 ps at the slow
-corner (scan clock to output at ``scan_out[1]``), 13 ps at the typical corner and 8 ps at
-the fast corner (clock to output at ``rmii_a_txd[1]``), the model being later each time.
+On the layout of the run at commit 061bdd0 the largest difference of one port was 18 ps at
+the slow corner (scan clock to output at ``scan_out[2]``), 11 ps at the typical corner
+(``scan_out[0]``) and 8 ps at the fast corner (``scan_out[5]``), the model being later each
+time.
 
 Power
 -----
@@ -353,22 +355,23 @@ clock gates, the scan clock multiplexers and the switching of the clock nets.
      - SRAMs (mW)
    * - Full load (``test=workload``)
      - 81,855 to 1,634,175 (155,232 cycles)
-     - 32.06
-     - 19.92
-     - 62.1%
+     - 29.71
+     - 17.58
+     - 59.2%
      - 0.076
    * - Idle (``test=idle``)
      - 921,335 to 2,921,335 (200,000 cycles)
-     - 4.78
-     - 4.21
-     - 88.0%
+     - 4.06
+     - 3.49
+     - 85.8%
      - 0.004
 
-Idle is 14.9% of full load, against a limit of 15%, on the final layout of the release run.
+Idle is 13.7% of full load, against a limit of 15%, on the final layout of the run at commit
+061bdd0 (14.9% in release 1.0).
 
 Open items
 ----------
 
-The block is not signed off yet.
-The README, under "Status", lists the checks that are still open and the targets that are
-not met, with the run that measured each.
+The block is signed off: ``make signoff`` from a clean checkout of commit 061bdd0 ended with
+``SIGNOFF PASS``, and every project check passed on the same build (run record "Delay chains
+behind the gates"). The views in ``views/`` are that run's, and ``signoff/pending`` is empty.

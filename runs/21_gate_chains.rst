@@ -182,3 +182,42 @@ split tree; the count of endpoints under timing exceptions moved from 13,942 to 
 other check passed, ``rebuilt``, ``routing``, ``lvs``, ``parasitics`` and ``clocks`` included.
 Its figures: setup +0.249 ns, hold +0.052 ns, power 29.294 mW at the workload, cell area
 871,860 um2, wire length 3,496,500 um.
+
+The whole run at commit 061bdd0
+-------------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran once, uninterrupted, from a clean checkout
+of commit 061bdd0, which holds the views above and an empty list of open items apart from
+the power check's row. It started at 20:03 and ended at 21:48, with nothing run by hand. Its
+ECO database, ``11_eco.odb``, has the same checksum as the build's, and its hand-off views
+equal the committed ones, file for file.
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  clocks       19 of 19 items passed
+   PASS  gatesim      24 of 24 items passed
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS gabbro_mrp: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+``lock`` is not applicable because a clean checkout has no locked copy beside it to compare
+with. ``make checks`` on the same build passed 22 of 22:
+
+.. code-block:: text
+
+   check-power: PASS, idle at 13.7% of full load, clock network 85.8% of idle and 59.2% of full load
+   func  slow clk_core registers             5890   2.050   2.595   0.546  insertion 2.700, skew 0.600 PASS
+   func  slow clk_rmii registers              432   2.638   2.924   0.286  insertion 3.000, skew 0.600 PASS
+   func  slow clk_mii registers               222   2.707   2.808   0.101  insertion 3.000, skew 0.600 PASS
+   checks: 22 passed, 0 failed
+
+``handoff-compare`` found the largest differences between the models and the block at 18 ps
+(slow), 11 ps (typical) and 8 ps (fast), within its 50 ps tolerance. ``runs/signoff.csv``
+holds the run's figures: setup +0.249 ns, hold +0.052 ns, power 29.294 mW at the workload and
+cell area 871,863 um2. The pictures of the README are drawn from this run's ``final.def``.
+
+The mutation check passed with one survivor in the control set, as in the runs before:
+``rtl/port_bridge.sv:373``, ``u_port_a.ce`` stuck at 0 in ``ce && mac_rx_valid``. No test
+was added for it in this work.
