@@ -101,13 +101,26 @@ $(BUILD)/11_eco.odb: $(BUILD)/11_eco.stamp
 # Sign-off and the project's own checks run side by side on the same build, and
 # either one failing fails the target. The checks' transcript is printed after
 # the sign-off verdict.
+# The checks run one at a time and use at most CHECK_CORES at once (check-power
+# runs two simulations side by side), so sign-off gets the cores that are left,
+# up to THREADS. The load average is logged every minute while both run.
+CHECK_CORES := 3
+SIGNOFF_CORES ?= $(shell left=$$(( $$(nproc) - $(CHECK_CORES) )); [ $$left -lt 1 ] && left=1; \
+  echo $$(( left < $(THREADS) ? left : $(THREADS) )))
+
 signoff:
 	rm -rf $(BUILD) build/signoff/$(DESIGN)
 	$(MAKE) $(BUILD)/11_eco.odb
 	$(MAKE) handoff
+	@echo "signoff: sign-off on $(SIGNOFF_CORES) cores and make checks on up to $(CHECK_CORES), of $$(nproc)"
 	@status=0; \
 	$(MAKE) --no-print-directory checks > $(BUILD)/logs/checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	while kill -0 $$checks 2>/dev/null; do echo "$$(date +%T) $$(cut -d' ' -f1-3 /proc/loadavg)"; sleep 60; done \
+	  > $(BUILD)/logs/load.log & sampler=$$!; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	wait $$checks || status=1; \
+	wait $$sampler; \
 	cat $(BUILD)/logs/checks.log; \
+	awk '{ if ($$2 > peak) peak = $$2 } END { printf "signoff: highest one-minute load average %.2f on %d cores, in %d samples\n", peak, cores, NR }' \
+	  cores=$$(nproc) $(BUILD)/logs/load.log; \
 	exit $$status

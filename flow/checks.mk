@@ -9,10 +9,12 @@ CHECKS_DIR := build/checks
 # Expected checks that are missing are named but do not fail the aggregate.
 OWN_CHECKS += check-xstate check-xstate-bad check-clock-phase check-clock-phase-bad
 OWN_CHECKS += check-clock-phase-netlist check-clock-phase-netlist-bad check-power check-power-bad
+OWN_CHECKS += check-power-short-bound
 EXPECTED_CHECKS := check-scan check-clocks check-topmetal2 check-clock-pairs
 
 .PHONY: checks check-xstate check-xstate-bad check-clock-phase check-clock-phase-bad
 .PHONY: check-clock-phase-netlist check-clock-phase-netlist-bad check-power check-power-bad
+.PHONY: check-power-short-bound
 
 # Four-state RTL simulation through reset
 check-xstate:
@@ -61,6 +63,13 @@ check-power-bad:
 	  tests/checks/check_power.py --reports tests/cases/power_over_limit
 	tests/checks/expect_fail.sh '^check-power: FAIL the idle report has no clock network power' -- \
 	  tests/checks/check_power.py --reports tests/cases/power_no_clock_network
+
+# Give each traced run only its untraced run's time, about a tenth of what it
+# needs, so that the bound must stop it. The simulation of check-power is reused.
+check-power-short-bound:
+	tests/checks/expect_fail.sh '^check-power: FAIL the traced (workload|idle) run passed its bound of [0-9]+ s \(1 times' -- \
+	  tests/checks/check_power.py --layout $(POWER_LAYOUT) --spef "$(POWER_SPEF)" \
+	  --out $(CHECKS_DIR)/power_short_bound --sim $(CHECKS_DIR)/power/sim --trace-factor 1
 
 # Run every own check, then count the results
 checks:

@@ -14,8 +14,18 @@ import time
 LIMIT_PCT = 15.0
 MIN_ANNOTATED_PCT = 95.0
 CORE_PERIOD_NS = 10.0
-RUN_TIMEOUT_S = 900
-BUILD_TIMEOUT_S = 2400
+TOOL_TIMEOUT_S = 1800
+
+# Each simulation is bounded by its own work, never by a fixed time. A whole
+# run fails when its log has not grown for STALL_S, and it prints a PROGRESS
+# line every 50 us of simulated time (about 2 s on a quiet machine). A traced
+# run may take TRACE_FACTOR times as long as its untraced run did, plus
+# TRACE_START_S; tracing made the runs about 10 times slower on a quiet machine.
+STALL_S = 600
+BUILD_STALL_S = 900
+TRACE_FACTOR = 30.0
+TRACE_START_S = 60
+REPORT_EVERY_S = 120
 
 # run name, plusargs, window figures
 RUNS = (
@@ -44,20 +54,64 @@ def run(command, log, timeout, env=None):
             fail(f"{command[0]} timed out after {timeout} s, see {log}")
 
 
-def run_pair(jobs):
-    # Run two simulations at once, each with its own log
-    processes = []
-    for command, log in jobs:
-        channel = open(log, "w")
-        processes.append((subprocess.Popen(command, stdout=channel, stderr=subprocess.STDOUT), channel, log))
-    for process, channel, log in processes:
-        try:
-            process.wait(timeout=RUN_TIMEOUT_S)
-        except subprocess.TimeoutExpired:
-            process.kill()
-            fail(f"simulation timed out after {RUN_TIMEOUT_S} s, see {log}")
-        channel.close()
-    return [process.returncode for process, _, _ in processes]
+def reached(log):
+    # Last simulated time that the log shows
+    found = None
+    for line in open(log, errors="replace"):
+        match = re.match(r"(?:PROGRESS|TRACE start|TRACE stop) (\d+) ns", line)
+        if match:
+            found = int(match.group(1))
+    return found
+
+
+def watch(jobs):
+    # Run jobs side by side. Each job is a dict with name, command and log, and
+    # optionally bound (seconds from its start) and stall (seconds without new
+    # output). Returns each job's status and wall time.
+    began = time.time()
+    for job in jobs:
+        job["channel"] = open(job["log"], "w")
+        job["process"] = subprocess.Popen(job["command"], stdout=job["channel"], stderr=subprocess.STDOUT)
+        job["size"] = 0
+        job["changed"] = began
+        job["seconds"] = None
+    reported = began
+    while any(job["seconds"] is None for job in jobs):
+        time.sleep(2)
+        now = time.time()
+        for job in jobs:
+            if job["seconds"] is not None:
+                continue
+            if job["process"].poll() is not None:
+                job["seconds"] = now - began
+                job["channel"].close()
+                continue
+            size = os.path.getsize(job["log"])
+            if size != job["size"]:
+                job["size"] = size
+                job["changed"] = now
+            fault = None
+            if job.get("bound") and now - began > job["bound"]:
+                fault = f"passed its bound of {job['bound']:.0f} s ({job['why']})"
+            elif job.get("stall") and now - job["changed"] > job["stall"]:
+                fault = f"printed nothing for {job['stall']} s"
+            if fault:
+                for other in jobs:
+                    if other["process"].poll() is None:
+                        other["process"].kill()
+                        other["process"].wait()
+                at = reached(job["log"])
+                where = f" at {at} ns" if at is not None else " before its first progress line"
+                fail(f"the {job['name']} {fault}{where}, after {now - began:.0f} s, see {job['log']}")
+        if now - reported >= REPORT_EVERY_S:
+            reported = now
+            for job in jobs:
+                if job["seconds"] is None:
+                    at = reached(job["log"]) if job.get("stall") or job.get("bound") else None
+                    bound = f", bound {job['bound']:.0f} s" if job.get("bound") else ""
+                    say(f"{job['name']} still running after {now - began:.0f} s"
+                        f"{f', at {at} ns' if at is not None else ''}{bound}")
+    return [job["process"].returncode for job in jobs], [job["seconds"] for job in jobs]
 
 
 def digest(paths, extra):
@@ -90,20 +144,20 @@ def write_cell_models(out):
     liberty = f"{os.environ['PDK_ROOT']}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
     env = dict(os.environ, TMPDIR="/tmp")
     if run(["yosys", "-q", "-p", f"read_liberty -ignore_miss_func {liberty}; write_verilog -noattr {models}"],
-           os.path.join(out, "cells.log"), 300, env) != 0:
+           os.path.join(out, "cells.log"), TOOL_TIMEOUT_S, env) != 0:
         fail(f"Yosys could not write cell models from {liberty}, see {out}/cells.log")
     return models
 
 
-def build_simulation(design, netlist, models, out):
+def build_simulation(design, netlist, models, sim_dir):
     sram_dir = f"{os.environ['PDK_ROOT']}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
     sources = [models, "tests/checks/power_cells.v",
                f"{sram_dir}/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
                f"{sram_dir}/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
     sources += [f"{sram_dir}/{macro}.v" for macro in design["macros"]]
     sources += [netlist] + design["bench"]["files"] + ["tests/checks/power_trace.sv"]
-    binary = os.path.join(out, "sim", "power_sim")
-    stamp = os.path.join(out, "sim", "stamp")
+    binary = os.path.join(sim_dir, "power_sim")
+    stamp = os.path.join(sim_dir, "stamp")
     version = subprocess.run(["verilator", "--version"], capture_output=True, text=True).stdout.strip()
     key = digest(sources, version)
 
@@ -115,19 +169,22 @@ def build_simulation(design, netlist, models, out):
     # Cells run at zero delay from their Liberty functions; the memories' models
     # are taken without timing checks, and the C++ is built without optimization
     # because the build takes far longer than the runs.
-    say(f"building the gate-level simulation with {version}, about 3 to 4 minutes")
-    shutil.rmtree(os.path.join(out, "sim"), ignore_errors=True)
+    say(f"building the gate-level simulation with {version}, about 3 to 4 minutes on a quiet machine")
+    shutil.rmtree(sim_dir, ignore_errors=True)
+    os.makedirs(sim_dir)
     command = ["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-Wno-fatal",
                "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps", "+define+FUNCTIONAL",
                "--top-module", "power_trace", "--build-jobs", "2",
                "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
-               "-Mdir", os.path.join(out, "sim"), "-o", "power_sim"] + sources
-    began = time.time()
-    if run(command, os.path.join(out, "build.log"), BUILD_TIMEOUT_S) != 0 or not os.path.exists(binary):
-        fail(f"Verilator could not build the simulation, see {out}/build.log")
+               "-Mdir", sim_dir, "-o", "power_sim"] + sources
+    log = os.path.join(sim_dir, "build.log")
+    statuses, seconds = watch([{"name": "Verilator build", "command": command, "log": log,
+                                "stall": BUILD_STALL_S}])
+    if statuses[0] != 0 or not os.path.exists(binary):
+        fail(f"Verilator could not build the simulation, see {log}")
     with open(stamp, "w") as channel:
         channel.write(key)
-    say(f"built in {time.time() - began:.0f} s")
+    say(f"built in {seconds[0]:.0f} s")
     return binary
 
 
@@ -187,37 +244,44 @@ def trim_saif(raw, trimmed, from_ns, to_ns):
         fail(f"clk_core toggles {clock.group(1) if clock else 'not found'} times in {raw}, expected {expected:.0f}")
 
 
-def simulate(binary, out):
+def simulate(binary, out, trace_factor):
     # Run each bench run whole, then again with the trace over its window
     windows = {}
-    jobs = [([binary] + plusargs + [f"+period_ns={CORE_PERIOD_NS:g}"], os.path.join(out, f"{name}_run.log"))
-            for name, plusargs, _, _ in RUNS]
+    jobs = [{"name": f"{name} run", "command": [binary] + plusargs + [f"+period_ns={CORE_PERIOD_NS:g}"],
+             "log": os.path.join(out, f"{name}_run.log"), "stall": STALL_S} for name, plusargs, _, _ in RUNS]
     say("running the workload and idle runs on the netlist")
-    statuses = run_pair(jobs)
-    for (name, _, start, stop), status, (_, log) in zip(RUNS, statuses, jobs):
-        found = figures(log)
-        if status != 0 or not bench_passed(log):
-            fail(f"the {name} run does not pass on the netlist (status {status}), see {log}")
+    statuses, untraced = watch(jobs)
+    for (name, _, start, stop), status, seconds, job in zip(RUNS, statuses, untraced, jobs):
+        found = figures(job["log"])
+        if status != 0 or not bench_passed(job["log"]):
+            fail(f"the {name} run does not pass on the netlist (status {status}), see {job['log']}")
         if start not in found or stop not in found:
             fail(f"the {name} run prints no FIGURE {start} and {stop}, so it has no power window")
         windows[name] = (found[start], found[stop])
-        say(f"{name} run passes on the netlist, window {found[start]:.0f} to {found[stop]:.0f} ns")
+        say(f"{name} run passes on the netlist in {seconds:.0f} s, window {found[start]:.0f} to "
+            f"{found[stop]:.0f} ns")
 
     jobs = []
-    for name, plusargs, _, _ in RUNS:
+    for (name, plusargs, _, _), seconds in zip(RUNS, untraced):
         from_ns, to_ns = windows[name]
-        jobs.append(([binary] + plusargs + [f"+period_ns={CORE_PERIOD_NS:g}", f"+trace_from_ns={from_ns:.0f}",
-                      f"+trace_to_ns={to_ns:.0f}", f"+trace_file={out}/{name}_raw.saif"],
-                     os.path.join(out, f"{name}_trace.log")))
+        bound = trace_factor * seconds + TRACE_START_S
+        jobs.append({"name": f"traced {name} run",
+                     "command": [binary] + plusargs + [f"+period_ns={CORE_PERIOD_NS:g}",
+                                                       f"+trace_from_ns={from_ns:.0f}", f"+trace_to_ns={to_ns:.0f}",
+                                                       f"+trace_file={out}/{name}_raw.saif"],
+                     "log": os.path.join(out, f"{name}_trace.log"), "stall": STALL_S, "bound": bound,
+                     "why": f"{trace_factor:g} times the untraced run's {seconds:.0f} s, plus {TRACE_START_S} s"})
     say("tracing the windows")
-    statuses = run_pair(jobs)
-    for (name, _, _, _), status, (_, log) in zip(RUNS, statuses, jobs):
+    statuses, traced = watch(jobs)
+    for (name, _, _, _), status, seconds, job in zip(RUNS, statuses, traced, jobs):
         from_ns, to_ns = windows[name]
+        log = job["log"]
         stops = [line for line in open(log, errors="replace") if line.startswith("TRACE stop")]
         if status != 0 or not stops or not os.path.exists(f"{out}/{name}_raw.saif"):
             fail(f"the traced {name} run did not reach {to_ns:.0f} ns, see {log}")
         if "BENCH FAIL" in open(log, errors="replace").read():
             fail(f"the traced {name} run failed before the end of its window, see {log}")
+        say(f"traced {name} run reached {to_ns:.0f} ns in {seconds:.0f} s of its bound of {job['bound']:.0f} s")
         trim_saif(f"{out}/{name}_raw.saif", f"{out}/{name}.saif", from_ns, to_ns)
     return windows
 
@@ -229,7 +293,7 @@ def analyse(design, layout, spef, windows, out):
                    POWER_MACROS=" ".join(design["macros"]))
         say(f"report_power on the {name} window")
         log = os.path.join(out, f"{name}_power.log")
-        if run(["openroad", "-no_init", "-no_splash", "-exit", "tests/checks/power.tcl"], log, 900, env) != 0:
+        if run(["openroad", "-no_init", "-no_splash", "-exit", "tests/checks/power.tcl"], log, TOOL_TIMEOUT_S, env) != 0:
             fail(f"OpenROAD stopped in tests/checks/power.tcl, see {log}")
         with open(os.path.join(out, f"{name}.rpt"), "w") as channel:
             channel.write(f"power run {name}\npower window {from_ns:.0f} {to_ns:.0f} ns\n")
@@ -334,6 +398,9 @@ def main():
     parser.add_argument("--final", default="build/gabbro_mrp/final.odb")
     parser.add_argument("--out", default="build/checks/power")
     parser.add_argument("--reports", help="judge the reports in this folder without simulating")
+    parser.add_argument("--sim", help="folder of the simulation build (default: OUT/sim)")
+    parser.add_argument("--trace-factor", type=float, default=TRACE_FACTOR,
+                        help="bound of a traced run, in multiples of its untraced run's time")
     args = parser.parse_args()
 
     if args.reports:
@@ -359,8 +426,8 @@ def main():
 
     netlist = write_netlist(args.layout, args.out)
     models = write_cell_models(args.out)
-    binary = build_simulation(design, netlist, models, args.out)
-    windows = simulate(binary, args.out)
+    binary = build_simulation(design, netlist, models, args.sim or os.path.join(args.out, "sim"))
+    windows = simulate(binary, args.out, args.trace_factor)
     analyse(design, args.layout, args.spef, windows, args.out)
     judge(args.out, args.final)
 
