@@ -67,3 +67,4 @@ foreach inst [get_cells *] {
 foreach where {ahead behind ungated} {
   puts [format "chains %-8s %5d buffers %8.4f mW" $where [dict get $counts $where] [expr {1000 * [dict get $sums $where]}]]
 }
+puts "Session clock power: done"
