@@ -128,7 +128,7 @@ measured from each clock's port in the ``func`` mode.
 The targets are 2.7 ns for ``clk_core`` and 3.0 ns for the divided clocks
 (*Gabbro-MRP plan*, "Clocks").
 
-.. list-table:: Insertion delay in ns, ``make check-clocks`` on the final layout of the run at commit 061bdd0
+.. list-table:: Insertion delay in ns, ``make check-clocks`` on the final layout of release 1.1
    :header-rows: 1
 
    * - Clock, from port
@@ -171,7 +171,7 @@ dividers, once with ``presetn`` as well, and asserts ``por_n`` twice more inside
 It checks that the four forwarded clocks start together after ``por_n`` and that every
 high and low phase at their ports lasts 10 ns (RMII) or 20 ns (MII), the phase that
 ``por_n`` cuts excepted.
-In the release run both saw 1,144 phases of each RMII clock and 573 of each MII clock, all
+In the release 1.1 run both saw 1,144 phases of each RMII clock and 573 of each MII clock, all
 exactly 10 ns or 20 ns, with no error.
 
 Paths between synchronous clocks
@@ -180,9 +180,7 @@ Paths between synchronous clocks
 ``make check-clock-pairs`` times every pair of ``clk_core``, ``clk_rmii``, ``clk_mii`` and the
 four forwarded clocks on the final layout with its extracted parasitics, at each corner in
 each mode, one session each.
-The worst of each pair over the corners and modes, from the layout of the run at commit
-061bdd0, is
-below.
+The worst of each pair over the corners and modes, from the layout of release 1.1, is below.
 The report of every pair at each corner and mode, with the endpoint counts and the start and
 end of each worst path, is ``runs/clock_pairs_corners.txt``, and every pair meets timing.
 
@@ -328,7 +326,7 @@ It leaves out:
 ``make handoff-compare`` times the block with its parasitics in one session and the abstract
 with the model in another, at each corner, and fails when a port differs by more than 50 ps,
 the hold uncertainty of the ``func`` mode.
-On the layout of the run at commit 061bdd0 the largest difference of one port was 18 ps at
+On the layout of release 1.1 the largest difference of one port was 18 ps at
 the slow corner (scan clock to output at ``scan_out[2]``), 11 ps at the typical corner
 (``scan_out[0]``) and 8 ps at the fast corner (``scan_out[5]``), the model being later each
 time.
@@ -366,12 +364,18 @@ clock gates, the scan clock multiplexers and the switching of the clock nets.
      - 85.8%
      - 0.004
 
-Idle is 13.7% of full load, against a limit of 15%, on the final layout of the run at commit
-061bdd0 (14.9% in release 1.0).
+Idle is 13.7% of full load, against a limit of 15%, on the final layout of release 1.1 (14.9%
+in release 1.0).
 
 Open items
 ----------
 
-The block is signed off: ``make signoff`` from a clean checkout of commit 061bdd0 ended with
-``SIGNOFF PASS``, and every project check passed on the same build (run record "Delay chains
-behind the gates"). The views in ``views/`` are that run's, and ``signoff/pending`` is empty.
+Release 1.1 (commit ba4de2e) is signed off: ``make signoff`` from a clean checkout of that
+commit, with the locked limits beside it, ended with ``SIGNOFF PASS`` with ``lock`` passing,
+and every project check passed on the same build (run record "Release 1.1").
+The views in ``views/`` are that run's, and ``signoff/pending`` is empty.
+*Gabbro-MRP release 1.1*, "Open items", lists what passes but is thin or unjudged.
+Two of its items bear on the chip top: the clock tree's upper ``clk_core`` trunk nets have
+slow edges (0.428 ns at a buffer input at the typical corner), and hold from ``mii_tx_clk``
+to ``clk_mii`` at the fast corner has 0.047 ns with the MII inputs' minimum delay of 0 ns
+after ``mii_tx_clk`` at the port, which is the budget that the chip must keep.

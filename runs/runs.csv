@@ -31,3 +31,4 @@ run,record,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 30,21_gate_chains.rst,eco,,,,,,,first buffer kept ahead past 400 um: every check-clocks target met at the ECO clock pass; 1 clock pin at 222 ps on u_gate_fwd.u_cell_1 behind a 304 um wire; not kept
 31,21_gate_chains.rst,eco,0.249,0.000,0.052,0,0,871860,first buffer kept ahead past 150 um (8198741 with the DRT-0352 handling of b2f8119): the build of the committed views; signoff run on it passed 29 checks and failed only record; idle power 13.7% of full load
 32,21_gate_chains.rst,signoff,0.249,0.000,0.052,0,0,871863,run at commit 061bdd0 (delay chains behind the gates): SIGNOFF PASS with 29 passed; make checks 22 of 22 with idle power 13.7% of full load
+33,22_release_1_1.rst,signoff,0.249,0.000,0.052,0,0,871863,release 1.1 (commit ba4de2e) with the locked limits beside it: SIGNOFF PASS with 30 passed and lock passing; make checks 23 of 23 beside it; 11_eco.odb the same as at 061bdd0
