@@ -267,7 +267,9 @@ layers summed (read in its source, not tried), so an overflow on one layer gives
 warning alone.
 The next ECO on this layout should clear the adjustments before its incremental route, and
 stop on the overflow that the router prints rather than on the report file.
-Neither was tried.
+With the adjustments set to 0 ahead of the incremental route (``make probe-eco-congestion
+ECO_CLEAR_ADJUSTMENTS=1``), the same route on the release layout ends with no overflow.
+That was judged at global route only, and the flow's ECO stage is unchanged.
 
 Thin margins
 ~~~~~~~~~~~~

@@ -30,12 +30,14 @@ probe-clock-margins: $(CHECK_SPEF)
 	$(call probe_summary,$(PROBES)/clock_margins,DOMAIN|ARRIVAL|HOLD|Startpoint:|Endpoint:|[ 0-9.-]+ +slack)
 
 # The ECO shift pass up to its incremental global route, in a scratch folder
+# ECO_CLEAR_ADJUSTMENTS=1 routes it with the layer adjustments set to 0.
 ECO_PROBE_DIR := $(PROBES)/eco_congestion
+ECO_CLEAR_ADJUSTMENTS ?= 0
 # A missing input stops the copy, so that a probe never starts the flow.
 probe-eco-congestion:
 	@rm -rf $(ECO_PROBE_DIR) && mkdir -p $(ECO_PROBE_DIR)/reports
 	cp $(BUILD)/11_eco_clock.odb $(BUILD)/11_eco_clock_nominal.spef $(ECO_PROBE_DIR)/
-	BUILD_DIR=$(ECO_PROBE_DIR) ECO_MODE=shift openroad -no_init -no_splash -exit scripts/eco_congestion.tcl \
+	BUILD_DIR=$(ECO_PROBE_DIR) ECO_MODE=shift ECO_CLEAR_ADJUSTMENTS=$(ECO_CLEAR_ADJUSTMENTS) openroad -no_init -no_splash -exit scripts/eco_congestion.tcl \
 	  > $(ECO_PROBE_DIR)/shift.log 2>&1 || { tail -20 $(ECO_PROBE_DIR)/shift.log; exit 1; }
 	$(call probe_summary,$(ECO_PROBE_DIR),OVERFLOW|  SUPPLY|  BLOCKAGE|  CELLS|ECO congestion:)
 

@@ -176,4 +176,15 @@ have no bad inputs.
 
 The three clock leaf buffers without load and the 579 ``clkload`` inverters were found by a
 short odb query on the layout of the run at 061bdd0, which is not in ``make probes``.
-No new layout was tried in this record.
+``make probe-eco-congestion`` gives one overflowing Metal2 edge under a VDD strap's via
+stacks in the shift pass's incremental global route. With ``ECO_CLEAR_ADJUSTMENTS=1``, which
+sets the layer adjustments that the routing stage stored in the database to 0 ahead of that
+route, the same pass on the release build gives none:
+
+.. code-block:: text
+
+   Layer adjustments set to 0
+   ECO congestion: 0 overflowing edges in the incremental global route of the shift pass
+
+That was judged at global route only, and no detailed route followed it. No new layout was
+tried in this record, and the flow's ECO stage is unchanged.

@@ -9,8 +9,17 @@ if {![info exists ::env(ECO_MODE)]} {
 }
 
 # Stop the pass at its incremental route
+# With ECO_CLEAR_ADJUSTMENTS=1 the layer adjustments that the routing stage
+# stored in the database are set to 0 ahead of the incremental route.
 rename global_route eco_global_route
 proc global_route {args} {
+  if {"-start_incremental" in $args && [info exists ::env(ECO_CLEAR_ADJUSTMENTS)] \
+      && $::env(ECO_CLEAR_ADJUSTMENTS) eq "1"} {
+    foreach layer {Metal2 Metal3 Metal4 Metal5} {
+      set_global_routing_layer_adjustment $layer 0
+    }
+    puts "Layer adjustments set to 0"
+  }
   if {"-end_incremental" ni $args} {
     return [uplevel 1 [list eco_global_route {*}$args]]
   }

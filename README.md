@@ -82,7 +82,7 @@ with its figure and cause:
 - The ECO's incremental global route overflows on one Metal2 edge in the frame buffer
   channel, under the via stacks of a VDD strap, because the routing stage's layer adjustments
   stay in the database. The detailed route is reached only by giving the refused guides
-  again.
+  again. With the adjustments set to 0 the same route has no overflow.
 - Thin margins: `clk_core` skew 0.546 ns against 0.6, `clk_rmii` insertion 2.924 ns against
   3.0, hold 0.047 ns from `mii_tx_clk` to `clk_mii` at the fast corner, and idle power at
   13.7% against 15%.
