@@ -62,7 +62,8 @@ Every figure is from the release run of commit ba4de2e, on its final layout.
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, and 19 of 20 in control (default draw) | mutants check |
 
 The release run is `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of
-commit ba4de2e, with nothing run by hand, and `runs/signoff.csv` holds its figures. Its final
+commit ba4de2e, in 2 hours 8 minutes with nothing run by hand, and `runs/signoff.csv` holds
+its figures. Its final
 database has the same checksum as that of the run at commit 061bdd0. The names in the Source
 column are checks of the sign-off command or targets of `make checks`, both run by
 `make signoff`, and `make probes` was run on the same build. The paths between each pair of
@@ -111,7 +112,7 @@ The main make targets are:
 | `make eco` | Clock tree, routing, final views and GDS, and the ECO stage |
 | `make handoff` | The hand-off views of the final layout (database, GDS, netlists, SPEF and SDC of each mode, LEF, timing models); `make handoff-commit` copies the LEF and the models into `views/` |
 | `make checks` | The project's own checks and the bad inputs that each must fail on |
-| `make signoff` | Every stage from a clean tree to GDS, the hand-off views, then the sign-off command and `make checks` side by side on that build |
+| `make signoff` | Every stage from a clean tree to GDS, the hand-off views, then the sign-off command and `make checks` side by side on that build, the command on the cores that the checks leave (at most `THREADS`) |
 | `make probes` | Figures that no check judges on the final layout: clock tree slew by cell kind, the registers behind the clock margins, the ECO's global route overflow, the MAC halves' placement and the balance chains' idle power, under `build/probes` |
 | `make picture`, `make clock-picture` | The pictures of the final layout in `runs/` |
 
