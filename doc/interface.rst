@@ -211,6 +211,8 @@ After ``rst_n`` or ``por_n`` is released, the database is cleared by an init pas
 Until then, a frame whose preamble starts is ignored whole and not counted, and every APB
 access except a read of ``STATUS`` ends with ``apb_pslverr``.
 A frame whose preamble starts in the first cycle after ``READY`` is received normally.
+A read of ``STATUS`` that starts within 4 ``pclk`` cycles of the release of ``rst_n`` or
+``por_n`` can still end with ``apb_pslverr``.
 
 Line interfaces
 ---------------
@@ -231,6 +233,7 @@ Nibbles go least significant first.
 
 Every transmitted frame has seven preamble bytes (0x55) and the start frame delimiter
 (0xD5), and the transmitter leaves at least 12 byte times between frames.
+The receive MACs take frames separated by gaps of 4 byte times or more.
 ``mii_rx_er`` is driven low.
 
 Frames
@@ -243,12 +246,13 @@ The receive MAC checks and removes the FCS, and the transmit MAC appends a new o
 Frames are switched cut-through.
 Transmission starts as soon as the forwarding decision is made, before the frame is fully
 received, whenever the egress port is idle.
-If a frame turns out bad after its transmission has started, because its FCS is wrong,
-``rx_er`` or ``mii_tx_er`` was asserted during it, or it is shorter than 64 bytes,
-it is sent to its end with an inverted FCS.
-A frame of over 1,522 bytes is stored and sent only up to byte 1,518, and then ended with an
-inverted FCS.
-A frame that ends before the end of word 1 (8 bytes) makes no decision and is discarded.
+If a frame turns out bad after its decision, because its FCS is wrong, ``rx_er`` or
+``mii_tx_er`` was asserted at any time from its first preamble symbol to its end, or it is
+shorter than 64 bytes, it is sent to its end with an inverted FCS, whether its transmission
+has started or not.
+A frame of over 1,522 bytes is stored and sent only up to byte 1,517 (its first 1,518
+bytes), and then ended with an inverted FCS.
+A frame shorter than 12 bytes makes no decision and is discarded.
 In every such case the receive error counter of the ingress port counts the frame.
 
 Forwarding
@@ -285,6 +289,11 @@ or not.
 On a manager the mask is empty, since the ring manager consumes every MRP frame.
 MRP frames received on the host port get an empty mask when a ring role is set.
 
+A port that ``CTRL.PORT_EN`` disables gets no frame decided after the change, MRP frames
+included, and a client forwards no MRP frame received on it.
+Frames already queued for it are still sent.
+The ring manager still acts on the MRP frames that it receives.
+
 Priority
 ~~~~~~~~
 
@@ -316,11 +325,15 @@ otherwise dropped whole:
 * Both queues of every egress port in the mask have a descriptor that is not yet reserved.
   The frame reserves one in each and releases the unused one when its priority is known.
 
+A descriptor is freed when its frame starts to be sent.
 An MRP frame needs one cell and one high-queue descriptor on its egress port, and may use the
 reserve.
-An MRP frame longer than 128 bytes is dropped.
 A dropped frame is counted in ``RX_DROPS`` of its ingress port and sets ``IRQ_STATUS.DROP``.
 A frame with an empty mask is received and counted but not stored past its end.
+
+An MRP frame longer than 128 bytes is sent only up to byte 127, or up to its last byte before
+the FCS, and then ended with an inverted FCS.
+It is counted in ``RX_DROPS`` and sets ``IRQ_STATUS.DROP``.
 
 Learning
 ~~~~~~~~
@@ -329,6 +342,8 @@ The source address of a frame is learned at the end of the frame when all of the
 hold: the FCS is good, ``rx_er`` was never asserted, the length is legal, the ingress port is
 enabled and not blocked, the frame is ordinary, the source address's group bit is 0, and
 ``CTRL.LEARN_EN`` is 1.
+Without contention, a learn is seen by every lookup made 40 or more cycles after the last bit
+of its frame at the pins.
 
 Database
 --------
@@ -456,7 +471,7 @@ Multi-byte fields are sent most significant byte first.
      - 0x01, 0x12
    * - 30, 31
      - Sequence number
-     - the last test round's
+     - that of the last test frames made before it
    * - 32 to 47
      - Domain UUID
      - all ones
@@ -464,15 +479,22 @@ Multi-byte fields are sent most significant byte first.
      - End TLV
      - 0x00, 0x00
 
-A received MRP frame is acted upon only when its FCS is good and it is 64 to 128 bytes long.
+A received MRP frame is acted upon only when its FCS is good, it is 64 to 128 bytes long,
+bytes 12 and 13 are 0x88E3, and byte 16 is 0x02 for a test frame or 0x03 for a topology change
+frame.
+A test frame returns only with the manager's own address in bytes 20 to 25, byte 26 equal to 0
+and byte 27 equal to the role of the port that sent it.
+No other field is checked.
 
 Manager
 ~~~~~~~
 
 Every ``MRP_TEST_INTERVAL`` cycles the manager sends one test frame on port A and one on
 port B, in the high queues.
-A test frame with the manager's own address in bytes 20 to 25, received on the other ring
-port within the interval, returns that port's frame.
+Setting ``CTRL.ROLE`` to 2 starts the first test round at once, and no loss is counted before it.
+The sequence number is 1 in the first round after ``rst_n`` and continues across role
+changes.
+A test frame received on the other ring port within the interval returns that port's frame.
 At the end of each interval, a port whose frame did not return adds one to its loss counter
 (``TEST_LOSS_A`` or ``TEST_LOSS_B``).
 
@@ -481,9 +503,13 @@ The ring closes when a test frame returns.
 Port B is then blocked, ``STATUS.RING_CLOSED`` and ``IRQ_STATUS.RING_CLOSED`` are set,
 one topology change frame is sent on each ring port, and the database is flushed.
 The ring opens when ``MRP_CFG.TEST_MAX`` intervals in a row end with neither frame returned.
+A ``TEST_MAX`` of 0 acts as 1.
 Port B then forwards again, ``IRQ_STATUS.RING_OPEN`` is set, ``RING_OPENS`` counts, topology
 change frames are sent on both ring ports, and the database is flushed.
-A blocked port B receives and sends MRP frames only.
+A blocked port B receives and sends MRP frames only, but frames already queued for it when it
+is blocked are still sent.
+Leaving the manager role unblocks port B and clears ``STATUS.RING_CLOSED``, with no interrupt,
+count, topology change frame or flush.
 
 Client
 ~~~~~~
@@ -580,7 +606,10 @@ Counters are 32 bits wide, wrap, and are cleared by ``rst_n``.
      - ``STATIC_CMD``
      - WO
      -
-     - [0] 1 writes the entry in ``STATIC_LO`` and ``STATIC_HI``
+     - [0] 1 writes the entry in ``STATIC_LO`` and ``STATIC_HI``.
+       Write it only while ``STATUS.STATIC_BUSY`` is 0.
+       ``STATIC_LO`` and ``STATIC_HI`` can be written at any time, because the command takes
+       their values when it is written
    * - 0x100 + 0x20 p
      - ``RX_FRAMES``
      - RO
@@ -600,7 +629,7 @@ Counters are 32 bits wide, wrap, and are cleared by ``rst_n``.
      - ``RX_DROPS``
      - RO
      - 0
-     - frames dropped by admission
+     - frames dropped by admission, and MRP frames cut at 128 bytes
    * - 0x110 + 0x20 p
      - ``TX_FRAMES``
      - RO
@@ -645,12 +674,15 @@ Counters are 32 bits wide, wrap, and are cleared by ``rst_n``.
      - ``LEARN_FULL``
      - RO
      - 0
-     - addresses not learned because their row was full
+     - learns refused because their row was full, one for each frame
 
 ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``.
 ``AGE_PERIOD`` resets to about 42.9 s, so that entries age out after about 300 s, and
 ``MRP_TEST_INTERVAL`` to 20 ms.
 Values below 2,048 in either act as 2,048.
+A new ``MRP_TEST_INTERVAL`` applies from the next round.
+The sweep timer runs whether ``CTRL.AGE_EN`` is set or not, and a new ``AGE_PERIOD`` applies to
+the period in progress.
 
 APB
 ~~~
@@ -658,8 +690,8 @@ APB
 The bridge follows AMBA APB (protocol version 2) with wait states.
 Every access to the core is passed by a four-phase handshake, so ``apb_pready`` stays low
 for several ``pclk`` cycles.
-Accesses end with ``apb_pslverr`` while the core is in reset, and during the init pass
-except reads of ``STATUS``.
+Accesses that meet a reset of the core or the init pass after it end with ``apb_pslverr``, as
+given in "Resets".
 
 Latencies
 ---------
@@ -705,7 +737,8 @@ Requests that meet
    * - Learn and aging on one row
      - Both are applied, one after the other, in either order
    * - Learn and flush
-     - A learn that waits when a flush starts is applied after the flush
+     - A learn that waits when a flush starts, or is made while it runs, is applied after the
+       flush
    * - Static write and learn of one address
      - Both are applied in either order. The static entry stays static
    * - Lookup and learn of one address
@@ -719,7 +752,9 @@ Requests that meet
    * - APB write to ``CTRL`` during a frame
      - The new value applies to decisions made after the write
    * - Two ports learning one address
-     - The later learn wins
+     - The learn of the frame that ends later at the pins, counting its port's receive
+       latency (``L_RX_RMII`` or ``L_RX_MII``), wins.
+       Ends less than 16 cycles apart may be taken in either order
    * - ``rst_n`` during a word transfer between clocks
      - Both ends are cleared. The frame is lost and not counted
 

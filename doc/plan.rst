@@ -523,7 +523,7 @@ In scan mode the synchronizers are bypassed and the resets come from the ports.
      - Switching, counters and configuration are untouched.
        ``apb_pready`` stays low and no access is taken, so the APB master must be held in
        reset as well.
-       ``irq`` is low during the reset and returns within 3 pclk cycles of its end if an
+       ``irq`` is low during the reset and returns within 5 pclk cycles of its end if an
        enabled status bit is still set.
 
 No reset port clears a divided domain alone.

@@ -73,7 +73,7 @@ All signals are registers at their source.
    * - ``rx_fcs_ok``, ``rx_er_seen``
      - MAC
      - Status with ``rx_eof``: the FCS matched, and the receive error input was high at some
-       time during the frame
+       time from the first preamble symbol to the end of the frame
    * - ``rx_active``
      - MAC
      - High from the start frame delimiter to the end of the frame
@@ -204,7 +204,7 @@ Statistics events
 ``st_rx_frame`` pulses at the end of every good frame with its length in ``st_rx_octets``
 (FCS included).
 ``st_rx_error`` pulses at the end of every bad frame, and ``st_rx_drop`` for every frame
-dropped by admission.
+dropped by admission and every MRP frame cut at 128 bytes.
 ``st_tx_frame`` pulses at the end of every sent frame with its length in ``st_tx_octets``.
 The ring counters (``cnt_*``) and ``learn_full`` pulse once for each count.
 The register file reads a counter by pulsing ``st_read`` with ``st_addr`` (the counter's
