@@ -2050,6 +2050,76 @@ module gabbro_mrp_tb;
     after_core_reset("after scan mode");
   endtask
 
+  // Wait for a pclk edge at the given clk_core phase
+  task automatic align_to_core(realtime phase);
+    int guard;
+    guard = 0;
+    do begin
+      @(posedge pclk);
+      guard++;
+    end while (($realtime - core_rise - phase > 1ps || phase - ($realtime - core_rise) > 1ps) && guard < 1000);
+    if (guard >= 1000)
+      fail("apb: pclk never met the same clk_core phase again");
+  endtask
+
+  // A read cut by rst_n shortly before the pclk edge that loads its response
+  // An undisturbed read from the same clk_core phase gives the time of that
+  // edge, so the cut read is timed at the ports alone.
+  task automatic read_cut_by_reset(logic [11:0] address, real offset_ns);
+    logic [31:0] expected;
+    logic [31:0] data;
+    realtime phase;
+    realtime start;
+    realtime due;
+    bit err;
+    bit lost;
+    int waits;
+
+    // Time an undisturbed read
+    u_apb.idle_cycles = 0;
+    @(posedge pclk);
+    phase = $realtime - core_rise;
+    start = $realtime;
+    fork
+      u_apb.access(1'b0, address, 0, expected, err, waits, lost);
+      begin
+        @(posedge apb_pready);
+        due = $realtime - start;
+      end
+    join
+    if (err || lost)
+      fail($sformatf("apb: read of 0x%03x before the cut ended with pslverr %0d, lost %0d", address, err, lost));
+
+    // Repeat it with rst_n asserted offset_ns before the due edge
+    stop_lines();
+    outputs_valid = 1'b0;
+    model.ready = 1'b0;
+    align_to_core(phase);
+    fork
+      u_apb.access(1'b0, address, 0, data, err, waits, lost);
+      begin
+        #(due - offset_ns * 1ns);
+        rst_n = 1'b0;
+        model.forget();
+        model.reset_core();
+      end
+    join
+    u_apb.idle_cycles = 2;
+    if (lost)
+      fail($sformatf("apb: read of 0x%03x cut by rst_n was lost", address));
+    else if (!err && data != expected)
+      fail($sformatf("apb: read of 0x%03x with rst_n %0.1f ns before its edge: 0x%08x with OKAY, expected 0x%08x or pslverr",
+                     address, offset_ns, data, expected));
+    else
+      note($sformatf("apb: read of 0x%03x with rst_n %0.1f ns before its edge, %0.1f ns after the start: %s",
+                     address, offset_ns, due / 1ns, err ? "pslverr" : "whole value"));
+
+    cycles(RESET_CYCLES);
+    release_resets(1'b0);
+    wait_ready();
+    end_cut_window();
+  endtask
+
   // register map, wait states, irq and pslverr
   task automatic test_apb();
     logic [31:0] data;
@@ -2145,6 +2215,13 @@ module gabbro_mrp_tb;
     reg_expect(REG_MAC_LO, 0);
     reg_expect(REG_IRQ_STATUS, 0);
     reg_expect(REG_IRQ_ENABLE, 0);
+
+    note("apb: reads cut by rst_n from 0.1 to 4 ns before their response");
+    read_cut_by_reset(REG_ID, 0.1);
+    read_cut_by_reset(REG_CTRL, 0.3);
+    read_cut_by_reset(REG_AGE_PERIOD, 1.0);
+    read_cut_by_reset(REG_TEST_INTERVAL, 2.5);
+    read_cut_by_reset(REG_MRP_CFG, 4.0);
 
     note("apb: counters after traffic");
     learn_stations(1);
