@@ -193,7 +193,8 @@ clears.
      - 16 ``clk_core`` cycles
      - The core, both MAC domains and the database (by the init pass that follows)
      - Frames being received or sent are cut off (``tx_en`` and ``rx_dv`` fall at once).
-       APB accesses end with ``apb_pslverr``.
+       APB accesses end with ``apb_pslverr``, except one that the core had answered before
+       the reset, which can still end with that response.
    * - ``presetn``
      - 4 ``pclk`` cycles
      - The APB bridge

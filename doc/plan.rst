@@ -516,7 +516,7 @@ In scan mode the synchronizers are bypassed and the resets come from the ports.
      - The dividers and forwarded clocks keep running.
        Frames in flight are cut off, and the MACs take no frame until ``READY``.
        The pclk side of the APB bridge stays up and ends every access with
-       ``apb_pslverr``.
+       ``apb_pslverr``, except one that the core had answered before the reset.
    * - ``presetn``
      - 4 ``pclk`` cycles
      - the pclk side of the APB bridge
@@ -533,10 +533,10 @@ at once, whatever cycle of the transfer the reset meets.
 The minimum lengths come from what each reset must clear.
 
 ``rst_n`` needs 8 cycles and is given 16.
-The pclk side of the APB bridge sees a core reset at once, but it drops a waiting request only
-at its next pclk edge.
+The pclk side of the APB bridge samples the core reset through a two-stage synchronizer, and
+drops a waiting request at the third pclk edge after the assertion.
 The reset must outlast that edge, or the core would take the stale request after the release,
-which needs one pclk period (2.5 cycles).
+which needs three pclk periods (7.5 cycles).
 Every domain must also see two rising edges of its own clock in reset, so that its root gates
 have latched their closed enables and no unit receives an edge with an enable left over from
 before the reset.

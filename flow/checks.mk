@@ -7,12 +7,14 @@ CHECKS_DIR := build/checks
 # checks reads the list only when its recipe runs, after all fragments are
 # included, so a check that no fragment defines yet is simply not in it.
 # Expected checks that are missing are named but do not fail the aggregate.
-OWN_CHECKS += check-xstate check-xstate-bad check-read-reset check-clock-phase check-clock-phase-bad
+OWN_CHECKS += check-xstate check-xstate-bad check-read-reset check-read-reset-bad
+OWN_CHECKS += check-clock-phase check-clock-phase-bad
 OWN_CHECKS += check-clock-phase-netlist check-clock-phase-netlist-bad check-power check-power-bad
 OWN_CHECKS += check-power-short-bound
 EXPECTED_CHECKS := check-scan check-clocks check-topmetal2 check-clock-pairs
 
-.PHONY: checks check-xstate check-xstate-bad check-read-reset check-clock-phase check-clock-phase-bad
+.PHONY: checks check-xstate check-xstate-bad check-read-reset check-read-reset-bad
+.PHONY: check-clock-phase check-clock-phase-bad
 .PHONY: check-clock-phase-netlist check-clock-phase-netlist-bad check-power check-power-bad
 .PHONY: check-power-short-bound
 
@@ -27,6 +29,10 @@ check-xstate-bad:
 # Register reads cut by rst_n, with the core reset late at the pclk side
 check-read-reset:
 	tests/checks/check_read_reset.sh $(CHECKS_DIR)/read_reset
+
+check-read-reset-bad:
+	tests/checks/expect_fail.sh '^FAIL read of 0x[0-9a-f]+ with rst_n [0-9.]+ ns before the load edge' -- \
+	  tests/checks/check_read_reset.sh $(CHECKS_DIR)/read_reset_bad tests/cases/read_reset_core_cleared.patch
 
 # Forwarded clock phases through rst_n at every divider phase
 check-clock-phase:

@@ -66,11 +66,15 @@ module apb_bridge (
     end
   end
 
-  // See the core reset at once and its release two pclk cycles late
+  // Bring the core reset to pclk, both edges two cycles late
+  // The core reset is taken as data and not as a reset, so that refuse
+  // changes only on pclk edges. Its asynchronous assertion would reach the
+  // load enables of apb_prdata and apb_pslverr at no fixed time against pclk.
+  // The stages have no reset, so that presetn alone leaves the core ready.
   sync_2ff u_sync_core_ready (
     .clk   (pclk),
-    .rst_n (core_rst_n),
-    .d     (1'b1),
+    .rst_n (1'b1),
+    .d     (core_rst_n),
     .q     (core_ready)
   );
 

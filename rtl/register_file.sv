@@ -191,8 +191,6 @@ module register_file (
   end
 
   // Response pipeline, with the counter read in the middle
-  // reg_rdata and reg_err hold until the next access, because the APB bridge
-  // reads them on pclk after the acknowledge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1 <= 1'b0;
@@ -201,8 +199,6 @@ module register_file (
       st_read <= 1'b0;
       st_addr <= '0;
       counter_read <= 1'b0;
-      reg_rdata <= '0;
-      reg_err <= 1'b0;
     end else begin
       stage1 <= reg_access;
       stage2 <= stage1;
@@ -211,11 +207,19 @@ module register_file (
       counter_read <= st_read;
       if (reg_access) begin
         st_addr <= {1'b0, reg_addr[4:0]};
-        reg_rdata <= local_rdata;
-        reg_err <= error;
-      end else if (counter_read) begin
-        reg_rdata <= st_rdata;
       end
+    end
+  end
+
+  // Response data, held until the next access
+  // reg_rdata and reg_err have no reset, because the APB bridge can load them
+  // on pclk after the core reset is asserted, until it refuses the access.
+  always_ff @(posedge clk) begin
+    if (reg_access) begin
+      reg_rdata <= local_rdata;
+      reg_err <= error;
+    end else if (counter_read) begin
+      reg_rdata <= st_rdata;
     end
   end
 

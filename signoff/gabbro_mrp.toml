@@ -120,7 +120,7 @@ reason = "four-phase acknowledge from clk_core into u_apb.u_sync_acknowledge"
 [[crossing]]
 scheme = "qualified"
 from = ["reg_rdata", "reg_err"]
-reason = "held until the next access, and loaded on pclk only after the synchronized acknowledge"
+reason = "registers without a reset, so they hold from the response until the next access, through a core reset too. The pclk side loads them only after the synchronized acknowledge, and sees the core reset only through u_sync_core_ready on pclk edges"
 
 # interrupt
 [[crossing]]
@@ -130,10 +130,10 @@ reason = "interrupt level from clk_core into u_apb.u_sync_irq"
 
 # core reset seen from pclk
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_resets.core_sync_n"]
-to = ["u_apb.u_sync_core_ready.stage1", "u_apb.core_ready"]
-reason = "the core reset, synchronized into pclk so that the pclk side refuses accesses until it ends"
+to = ["u_apb.u_sync_core_ready.stage1"]
+reason = "the core reset, taken as data into u_apb.u_sync_core_ready so that the pclk side refuses accesses from two pclk cycles after its assertion until two after its release, and its refusal changes only on pclk edges"
 
 [[crossing]]
 scheme = "other"
