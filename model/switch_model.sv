@@ -10,6 +10,7 @@ package switch_model_pkg;
   localparam int FRAME_CELLS = 12;
   localparam int EGRESS_CELL_LIMIT = 48;
   localparam int MAX_STORED = 1518;
+  localparam int MRP_STORED = 128;
 
   localparam int CLASS_ORDINARY = 0;
   localparam int CLASS_TEST = 1;
@@ -72,6 +73,7 @@ package switch_model_pkg;
     bit high;
     bit mrp;
     bit optional;
+    bit cut;
     bit [2:0] hit;
     bit [2:0] flood;
     bit [2:0] maybe;
@@ -459,6 +461,14 @@ package switch_model_pkg;
       keep = line.size() - 4;
       if (keep > MAX_STORED)
         keep = MAX_STORED;
+
+      // cut an MRP frame past 128 bytes after its byte 127
+      if (e.mrp && f.length() > MRP_STORED) begin
+        e.cut = 1'b1;
+        e.stomp = 1'b1;
+        if (keep > MRP_STORED)
+          keep = MRP_STORED;
+      end
       for (int i = 0; i < keep; i++)
         e.data.push_back(line[i]);
       e.cells = (e.data.size() + CELL_BYTES - 1) / CELL_BYTES;
@@ -629,6 +639,10 @@ package switch_model_pkg;
           open_frames.delete(i);
           break;
         end
+      if (e.cut && e.seen != 0) begin
+        drops_min[e.frame.port]++;
+        drops_max[e.frame.port]++;
+      end
       if (e.skipped == 0)
         return;
       if ((e.skipped & ~e.maybe) == 0) begin

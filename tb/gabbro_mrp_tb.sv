@@ -1083,11 +1083,40 @@ module gabbro_mrp_tb;
     send_q[PORT_H].push_back(make_mrp_test(PORT_H, PEER_MANAGER, 0, 1, 0, 10, 16'h8000));
     send_q[PORT_B].push_back(make_mrp_tc(PORT_B, PEER_MANAGER, 10, 16'h8000));
     quiesce();
+    long_mrp_frames();
     read_status(data);
     if (data[3:1] != 3'b000)
       fail($sformatf("flush: client STATUS 0x%08x shows a blocked port or a closed ring", data));
     check_counters("flush");
     $display("FIGURE flush_cycles %0d", single > from_tc ? single : from_tc);
+  endtask
+
+  // MRP_Test frame padded with random bytes to a total length
+  function automatic eth_frame make_long_mrp(int port, int length, int seq_number);
+    eth_frame f;
+    f = make_mrp_test(port, PEER_MANAGER, 0, 1, 0, seq_number, 16'h8000);
+    while (f.data.size() < length - 4)
+      f.data.push_back(8'($urandom));
+    return f;
+  endfunction
+
+  // A client passes an MRP frame past 128 bytes on up to its byte 127 with an
+  // inverted FCS. Lengths 129 to 131 end inside word 31, where the lanes past
+  // the last byte still hold bytes of an earlier frame.
+  task automatic long_mrp_frames();
+    note("flush: client cuts MRP frames of 128 to 132 bytes, the other ring port idle");
+    for (int length = 128; length <= 132; length++) begin
+      send_q[PORT_A].push_back(make_long_mrp(PORT_A, length, 20 + length));
+      quiesce();
+    end
+
+    note("flush: client cuts MRP frames of 129 to 131 and 200 bytes, the other ring port busy");
+    void'(send(PORT_H, BROADCAST, station(PORT_H, 0), 1000));
+    cycles(200 * 8);
+    for (int length = 129; length <= 131; length++)
+      send_q[PORT_B].push_back(make_long_mrp(PORT_B, length, 40 + length));
+    send_q[PORT_B].push_back(make_long_mrp(PORT_B, 200, 44));
+    quiesce();
   endtask
 
   // addresses that share one database row
