@@ -394,7 +394,7 @@ module port_bridge
         write_next <= write_next + 9'd1;
         if (mrp && write_next == LAST_MRP) begin
           write_last <= 1'b1;
-          write_nbytes <= 2'd0;
+          write_nbytes <= slot_eof ? rx_nbytes : 2'd0;
           write_bad <= 1'b1;
           write_done <= 1'b1;
           st_rx_drop <= 1'b1;
