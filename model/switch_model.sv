@@ -12,6 +12,10 @@ package switch_model_pkg;
   localparam int MAX_STORED = 1518;
   localparam int MRP_STORED = 128;
 
+  // A learn from a frame that ended this close before a flush may be applied
+  // before the flush or wait for its end, in clk_core cycles.
+  localparam int LEARN_SETTLE = 200;
+
   localparam int CLASS_ORDINARY = 0;
   localparam int CLASS_TEST = 1;
   localparam int CLASS_CONTROL = 2;
@@ -147,6 +151,11 @@ package switch_model_pkg;
     entry_t fdb[512][4];
     bit fading[logic [47:0]];
 
+    // learns that a flush may still find waiting
+    logic [47:0] recent_address[$];
+    int recent_port[$];
+    realtime recent_time[$];
+
     // ring state
     bit closed;
     bit ring_state_stable;
@@ -212,6 +221,9 @@ package switch_model_pkg;
       static_fail = 1'b0;
       ready = 1'b0;
       clear_fdb();
+      recent_address.delete();
+      recent_port.delete();
+      recent_time.delete();
       closed = 1'b0;
       ring_state_stable = 1'b0;
       for (int p = 0; p < 2; p++) begin
@@ -295,11 +307,30 @@ package switch_model_pkg;
       learn_full++;
     endfunction
 
+    function void note_learn(logic [47:0] address, int port);
+      while (recent_time.size() > 0 && $realtime - recent_time[0] > LEARN_SETTLE * period_ns * 1ns) begin
+        void'(recent_address.pop_front());
+        void'(recent_port.pop_front());
+        void'(recent_time.pop_front());
+      end
+      recent_address.push_back(address);
+      recent_port.push_back(port);
+      recent_time.push_back($realtime);
+    endfunction
+
+    // A learn that waits when a flush starts is applied after the flush. The
+    // model can't tell whether a recent learn was still waiting, so it keeps
+    // the entry and lets frames to that address take it or be flooded.
     function void flush();
       for (int r = 0; r < 512; r++)
         for (int w = 0; w < 4; w++)
           if (!fdb[r][w].fixed)
             fdb[r][w].valid = 1'b0;
+      foreach (recent_time[i])
+        if ($realtime - recent_time[i] <= LEARN_SETTLE * period_ns * 1ns) begin
+          learn(recent_address[i], recent_port[i]);
+          fading[recent_address[i]] = 1'b1;
+        end
       irq_status[IRQ_FLUSH_DONE] = 1'b1;
     endfunction
 
@@ -511,8 +542,10 @@ package switch_model_pkg;
         rx_errors[port]++;
       end
       if (f.good() && f.cls == CLASS_ORDINARY && port_en[port] && (blocked() & 3'(1 << port)) == 0 &&
-          !source[40] && learn_en)
+          !source[40] && learn_en) begin
         learn(source, port);
+        note_learn(source, port);
+      end
       if (!f.good() || f.length() > 128 || port == PORT_H)
         return;
       if (role_in_effect() == ROLE_CLIENT && f.cls == CLASS_CONTROL) begin

@@ -1059,6 +1059,9 @@ module gabbro_mrp_tb;
       void'(send(p, station(next_port(p), 1), station(p, 0), 64));
     quiesce();
 
+    learn_meets_flush(1'b0, 20);
+    learn_meets_flush(1'b1, 30);
+
     note("flush: client receives a topology change frame on A");
     reg_write(REG_CTRL, 32'h0000_0317);
     learn_stations(2);
@@ -1089,6 +1092,81 @@ module gabbro_mrp_tb;
       fail($sformatf("flush: client STATUS 0x%08x shows a blocked port or a closed ring", data));
     check_counters("flush");
     $display("FIGURE flush_cycles %0d", single > from_tc ? single : from_tc);
+  endtask
+
+  // A learn that waits when a flush starts is applied after the flush. The
+  // frames on A and B end in the same cycle and the one on H six cycles
+  // earlier, so that the three learns reach the forward engine together after
+  // a lone learn from A. The database takes B's, and the FLUSH write set up 3
+  // to 7 cycles after the ends holds A's and H's for the whole pass. With
+  // more set, every port receives a second frame that starts during the flush.
+  task automatic learn_meets_flush(bit more, int index);
+    eth_frame first[PORTS];
+    eth_frame probe[PORTS];
+    logic [47:0] source[PORTS];
+    realtime ends;
+    int setup;
+    int result;
+    if (more)
+      note("flush: learns of A, B and H meet a FLUSH write, a second frame on every port");
+    else
+      note("flush: learns of A, B and H meet a FLUSH write, nothing more on the lines");
+    void'(send(PORT_A, BROADCAST, station(PORT_A, index + 9), 64));
+    quiesce();
+
+    // start H, then A and B 60 ns later on the next clk_rmii edge but one
+    for (int p = 0; p < PORTS; p++) begin
+      source[p] = station(p, index);
+      first[p] = make_frame(p, BROADCAST, source[p], 64);
+    end
+    @(posedge mii_tx_clk);
+    #(1ns);
+    send_q[PORT_H].push_back(first[PORT_H]);
+    #(84ns);
+    send_q[PORT_A].push_back(first[PORT_A]);
+    send_q[PORT_B].push_back(first[PORT_B]);
+    if (more)
+      for (int p = 0; p < PORTS; p++)
+        void'(send(p, BROADCAST, station(p, index + 1), 64));
+
+    // FLUSH write 3 cycles after the ends, set up on the next pclk edge
+    while (first[PORT_A].t_last == 0 || first[PORT_B].t_last == 0)
+      @(posedge clk_core);
+    ends = first[PORT_A].t_last;
+    while ($realtime < ends + 3 * period_ns * 1ns)
+      @(posedge clk_core);
+    u_apb.idle_cycles = 0;
+    reg_write(REG_FLUSH, 1);
+    u_apb.idle_cycles = 2;
+    setup = int'((u_apb.t_access - PCLK_NS * 1ns - ends) / 1ns / period_ns);
+    note($sformatf("flush: ends of H, A and B %0d, 0 and %0d cycles apart, FLUSH set up %0d cycles after",
+                   int'((first[PORT_H].t_last - ends) / 1ns / period_ns),
+                   int'((first[PORT_B].t_last - ends) / 1ns / period_ns), setup));
+    if (first[PORT_B].t_last != ends || ends - first[PORT_H].t_last != 6 * period_ns * 1ns || setup < 3 || setup > 7)
+      fail("flush: frames or FLUSH write off their places, the learns don't meet the flush");
+    cycles(1200);
+    quiesce();
+
+    // probe each source from the next port
+    for (int p = 0; p < PORTS; p++)
+      probe[p] = send(next_port(p), source[p], station(next_port(p), 0), 64);
+    quiesce();
+    for (int p = 0; p < PORTS; p++) begin
+      result = model.flooded(probe[p]);
+      if (result < 0)
+        fail($sformatf("flush: probe of %s's source neither flooded nor forwarded", port_name(p)));
+      else if (p == PORT_B && result == 0)
+        fail("flush: B's source known after the flush, its learn was not done before the flush started");
+      else if (p != PORT_B && result == 1)
+        fail($sformatf("flush: %s's source unknown after the flush, its learn waited and was lost", port_name(p)));
+      else if (result == 1)
+        note($sformatf("flush: %s's source unknown after the flush", port_name(p)));
+      else
+        note($sformatf("flush: %s's source known after the flush", port_name(p)));
+      if (result == 1)
+        model.age_out(source[p]);
+      model.fading.delete(source[p]);
+    end
   endtask
 
   // MRP_Test frame padded with random bytes to a total length
