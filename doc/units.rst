@@ -129,7 +129,9 @@ port.
    * - ``learn_req``, ``learn_sa``
      - bridge
      - Request at the end of an ordinary frame with a good FCS, no receive error and a legal
-       length
+       length.
+       The request and its address are held until taken, also while the next frame is
+       received, and only the learn of a later frame replaces one that still waits.
    * - ``learn_ack``
      - engine
      - Pulse: the request is taken. The engine checks the other learning conditions itself.

@@ -120,6 +120,7 @@ module port_bridge
   logic [31:0] stage0;
   logic [31:0] stage1;
   logic [31:0] stage2;
+  logic [47:0] frame_sa;
   logic        decision_wait;
 
   // frame state
@@ -240,7 +241,7 @@ module port_bridge
   end
 
   assign lu_da = {stage0[7:0], stage0[15:8], stage0[23:16], stage0[31:24], stage1[7:0], stage1[15:8]};
-  assign learn_sa = {stage1[23:16], stage1[31:24], stage2[7:0], stage2[15:8], stage2[23:16], stage2[31:24]};
+  assign frame_sa = {stage1[23:16], stage1[31:24], stage2[7:0], stage2[15:8], stage2[23:16], stage2[31:24]};
   assign hdr_w3 = rx_word;
 
   assign ring_rx_valid = rx_strobe;
@@ -301,6 +302,7 @@ module port_bridge
       enq_high <= 1'b0;
       enq_release <= 1'b0;
       learn_req <= 1'b0;
+      learn_sa <= '0;
       ring_rx_end <= 1'b0;
       ring_rx_good <= 1'b0;
       st_rx_frame <= 1'b0;
@@ -321,7 +323,8 @@ module port_bridge
         write_req <= 1'b0;
       end
 
-      // start a frame, abandoning a learn that was never taken
+      // Start a frame. A learn not yet taken stays requested until the next one replaces it,
+      // because the database takes none during a flush, which outlasts the gap to the next frame.
       if (rx_strobe && rx_sof) begin
         in_frame <= 1'b1;
         eof_seen <= 1'b0;
@@ -335,7 +338,6 @@ module port_bridge
         enq_done <= 1'b0;
         write_next <= 9'd0;
         write_done <= 1'b0;
-        learn_req <= 1'b0;
       end
 
       // take the decision and ask for admission
@@ -435,6 +437,7 @@ module port_bridge
         end
         if (frame_good && decided && !mrp) begin
           learn_req <= 1'b1;
+          learn_sa <= frame_sa;
         end
         if (runt) begin
           in_frame <= 1'b0;
