@@ -25,9 +25,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Hold scan_mode high, so that the clock multiplexers pass clk_core to every
 # domain and the resets bypass their synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
-# Hold scan_en high, which selects the scan input at every scan flip-flop and
-# opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
 
 source $constraints_dir/electrical.sdc
 
@@ -42,6 +39,12 @@ set_input_delay {*}$outside -max 16.0 [get_ports scan_in*]
 set_input_delay {*}$outside -min 2.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 16.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
+# Scan enable, timed rather than held, so that its paths to every scan
+# flip-flop and clock gate are checked. It has the drive budget of scan_in and
+# no hold time after the edge.
+set_input_delay {*}$outside -max 16.0 [get_ports scan_en]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 
 # Other data ports under the tester, with the budget of the chains
 set line_inputs [get_ports {rmii_a_rxd* rmii_a_crs_dv rmii_a_rx_er rmii_b_rxd* rmii_b_crs_dv rmii_b_rx_er mii_txd* mii_tx_en mii_tx_er apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]

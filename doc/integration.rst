@@ -268,7 +268,10 @@ The shift budgets leave 16 ns of the 40 ns cycle outside the block for ``scan_in
 ``scan_en``, and 16 ns for ``scan_out`` (*Gabbro-MRP plan*, "Port budgets").
 
 In functional mode tie ``scan_mode`` and ``scan_en`` to 0.
-Only shift is a timed test mode, and the block has no constraints for a capture cycle.
+Only shift is a timed test mode.
+It times ``scan_en`` with the budget above as well as the functional paths, so a capture
+cycle at 25 MHz with ``scan_mode`` = 1 is timed, but capture at the functional clock rates
+is not.
 
 Timing model and hand-off views
 -------------------------------

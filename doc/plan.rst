@@ -490,7 +490,8 @@ carry 50 fF for their pads.
      -
 
 ``scan_mode`` is constant in each mode and is set by case analysis.
-The scan ports keep their budgets in ``func`` too, so no endpoint is left unconstrained.
+``scan_en`` is timed with its budget in ``shift`` and held at 0 in ``func``.
+The other scan ports keep their budgets in ``func`` too, so no endpoint is left unconstrained.
 
 Resets
 ------
@@ -570,12 +571,16 @@ Modes
      - ``scan_mode`` = 0, ``scan_en`` = 0
      - every clock in the clock table
    * - ``shift``
-     - ``scan_mode`` = 1, ``scan_en`` = 1
-     - every flip-flop, the pclk domain included, on ``clk_core`` at 25 MHz, with every clock
-       gate open
+     - ``scan_mode`` = 1
+     - every flip-flop, the pclk domain included, on ``clk_core`` at 25 MHz
 
 The scan multiplexers ``u_mux_rmii``, ``u_mux_mii`` and ``u_mux_apb`` select ``clk_core`` in
 scan mode.
+The tester holds ``scan_en`` at 1 while it shifts, which opens every clock gate, and drops it
+for a capture cycle.
+``shift`` times ``scan_en`` from its port rather than holding it, so its paths to the scan
+enables of every flip-flop and clock gate are timed at 25 MHz with the chains and the
+functional paths.
 The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and are balanced to within one
 flip-flop.
 

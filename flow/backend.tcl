@@ -714,9 +714,9 @@ proc branch_means {groups} {
 # when the enable keeps gate_chain_margin beyond the added delay, and where
 # one part of the chain is behind already, the rest follows. A delay of inf
 # asks only whether a chain is behind already.
-# The scan enable input (SCE) is not read: scan_en is constant in both modes
-# of sign-off, and the paths that the flow times to it with scan_en free are
-# repaired like any other.
+# The scan enable input (SCE) is not read. Its paths from scan_en have 24 ns of
+# the shift period, and 6 ns of the core period where the flow times func with
+# scan_en free, and they are repaired like any other.
 proc chain_behind_gate {gate delay} {
   global gate_chain_margin
   set output [[$gate findITerm GCLK] getNet]

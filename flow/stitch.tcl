@@ -305,7 +305,7 @@ estimate_parasitics -placement
 
 # Buffer scan_en and the long chain wires
 # The scan_en tree is then repaired for setup at the core period, which the
-# flow times with scan_en free, although sign-off holds it in both modes.
+# flow times with scan_en free. That budget is tighter than its own in shift.
 repair_design
 repair_timing -setup -setup_margin 0.1 -sequence "unbuffer,sizeup,swap,buffer"
 

@@ -32,9 +32,15 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
 # scan budgets at the tester, 40% of the shift period at each end of a chain
 [[timing.port]]
-name = ["scan_in*", "scan_en"]
+name = ["scan_in*"]
 modes = ["shift"]
 input_ns = [2.0, 16.0]
+
+# scan enable, timed in shift with no hold time after the edge
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
 
 [[timing.port]]
 name = ["scan_out*"]
@@ -61,10 +67,12 @@ input_ns = [2.0, 16.0]
 output_ns = [0.0, 16.0]
 
 # scan
-# Only scan_en is held. It selects the scan input at every flip-flop, which the
-# RTL lacks, and in the RTL it only opens the clock gates. scan_mode is left
-# free, because the clock multiplexers and reset bypasses that it drives are
-# RTL logic on both sides.
+# The netlist checks against the RTL hold only scan_en, at 0. It selects the
+# scan input at every flip-flop, which the RTL lacks, and in the RTL it only
+# opens the clock gates. The chains that it selects are checked by the shift
+# simulations of the stitched and delivered netlists, and its timing by the
+# shift mode. scan_mode is left free, because the clock multiplexers and reset
+# bypasses that it drives are RTL logic on both sides.
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
