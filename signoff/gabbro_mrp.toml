@@ -47,6 +47,11 @@ name = ["scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 16.0]
 
+# dividers, at a port in shift through scan_en alone
+[[timing.offset]]
+name = ["u_clocks.div2$_DFF_PN0_", "u_clocks.div4$_DFF_PN0_"]
+reason = "the dividers are clocked from the root of clk_core, about 1.7 ns ahead of the mean arrival at the slow corner, so that the divided trees, which start at their outputs, reach their registers with the core tree. In shift scan_en reaches their scan enables, and those paths keep over 17 ns of setup slack"
+
 # scan ports in func, where the stitched chains are timed at the core period
 # with the shares that constraints/func.sdc gives them
 [[timing.port]]
