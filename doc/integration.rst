@@ -258,7 +258,8 @@ Scan
 ----
 
 The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 826 or 827 cells
-each, with 25 lockup latches (``make stitch``, ``make check-scan``).
+each, with 25 lockup latches (``make stitch``, ``make check-scan``,
+``make check-scan-final``).
 Shift them on ``clk_core`` at 25 MHz with ``scan_mode`` = 1 and ``scan_en`` = 1.
 Every flip-flop, the pclk domain included, is then clocked by ``clk_core``, every clock gate
 is open, and ``pclk`` is not used.

@@ -1,7 +1,7 @@
 # Gabbro-MRP scan chains and the shift simulation
 
-.PHONY: stitch check-scan check-scan-bad check-chains check-chains-bad
-OWN_CHECKS += check-scan check-scan-bad check-chains check-chains-bad
+.PHONY: stitch check-scan check-scan-bad check-scan-final check-scan-final-bad check-chains check-chains-bad
+OWN_CHECKS += check-scan check-scan-bad check-scan-final check-scan-final-bad check-chains check-chains-bad
 
 # Stage
 stitch: $(BUILD)/7_stitch.odb
@@ -29,6 +29,22 @@ check-scan-bad: $(SCAN_NETLIST) $(SCAN_CHAIN_LIST)
 	else \
 	  echo "check-scan-bad: PASS, the swapped links were caught"; \
 	fi
+
+# Shift simulation of the delivered netlist
+# The clock tree, hold buffers and ECO edits come after the stitch, so the
+# chains are shifted again on the netlist that make handoff writes from the
+# final layout, against the stitched chain list.
+SCAN_FINAL_NETLIST ?= $(HANDOFF_DIR)/$(DESIGN).v
+
+check-scan-final: $(SCAN_FINAL_NETLIST) $(SCAN_CHAIN_LIST)
+	tests/scan/scan_shift.sh $(SCAN_FINAL_NETLIST) $(SCAN_CHAIN_LIST) build/scan/final
+
+# Pass only when the simulation of that netlist catches two swapped links, one
+# of them behind a lockup latch
+check-scan-final-bad: $(SCAN_FINAL_NETLIST) $(SCAN_CHAIN_LIST)
+	tests/checks/expect_fail.sh '^SCAN FAIL chain [0-9]+ (flop|bit)' -- \
+	  tests/scan/scan_shift.sh --swap tests/cases/scan_final_swapped_links.txt \
+	  $(SCAN_FINAL_NETLIST) $(SCAN_CHAIN_LIST) build/scan/final_bad
 
 # Chain part of the floorplan check on the stitched database
 check-chains: $(BUILD)/7_stitch.odb $(BUILD)/reports/7_scan_chains.txt

@@ -57,7 +57,7 @@ Every figure is from the release run of commit ba4de2e, on its final layout.
 | Flush of the dynamic entries | 1,040 cycles | 530 | bench `test=flush` |
 | Cells, buffers and ties aside | about 31,000 | 31,232 at `QUEUE_DEPTH` 21 | size check |
 | DRC and LVS with the kit's decks | clean | clean | DRC and LVS checks |
-| Scan chains | 8, balanced | 8 of 826 or 827 cells, 25 lockup latches | `make stitch`, `make check-scan` |
+| Scan chains | 8, balanced | 8 of 826 or 827 cells, 25 lockup latches | `make stitch`, `make check-scan`, `make check-scan-final` |
 | Coverage of lines and branches | 90% | 98.5% of lines, 97.9% of branches | coverage check |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, and 19 of 20 in control (default draw) | mutants check |
 
