@@ -32,19 +32,15 @@ source $constraints_dir/electrical.sdc
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
-# Scan chains. The tester's drive and strobe, with the pads and the board,
-# take 16 ns (40%) of the 40 ns period at each end of a chain, and it holds
-# scan_in for 2 ns after the edge.
-set_input_delay {*}$outside -max 16.0 [get_ports scan_in*]
-set_input_delay {*}$outside -min 2.0 [get_ports scan_in*]
+# Scan chains and their enable. The tester's drive and strobe, with the pads
+# and the board, take 16 ns (40%) of the 40 ns period at each end of a chain,
+# with no hold time after the edge. scan_en is timed rather than held, so that
+# its paths to every scan flip-flop and clock gate are checked.
+set scan_inputs [get_ports {scan_in* scan_en}]
+set_input_delay {*}$outside -max 16.0 $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max 16.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
-
-# Scan enable, timed rather than held, so that its paths to every scan
-# flip-flop and clock gate are checked. It has the drive budget of scan_in and
-# no hold time after the edge.
-set_input_delay {*}$outside -max 16.0 [get_ports scan_en]
-set_input_delay {*}$outside -min 0.0 [get_ports scan_en]
 
 # Other data ports under the tester, with the budget of the chains
 set line_inputs [get_ports {rmii_a_rxd* rmii_a_crs_dv rmii_a_rx_er rmii_b_rxd* rmii_b_crs_dv rmii_b_rx_er mii_txd* mii_tx_en mii_tx_er apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]

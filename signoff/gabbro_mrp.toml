@@ -30,15 +30,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
-# scan budgets at the tester, 40% of the shift period at each end of a chain
+# scan budgets at the tester, 40% of the shift period at each end of a chain,
+# with no hold time after the edge
 [[timing.port]]
-name = ["scan_in*"]
-modes = ["shift"]
-input_ns = [2.0, 16.0]
-
-# scan enable, timed in shift with no hold time after the edge
-[[timing.port]]
-name = ["scan_en"]
+name = ["scan_in*", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 
