@@ -770,7 +770,7 @@ package switch_model_pkg;
         loop_q[port].push_back(s);
       end else begin
         int last;
-        last = last_seq[0] > last_seq[1] ? last_seq[0] : last_seq[1];
+        last = last_seq[port];
         if (get16(s.data, 16) != 16'h030A || get16(s.data, 26) != 0 || get16(s.data, 28) != 16'h0112 ||
             !all_bytes(s.data, 32, 48, 8'hFF) || !all_bytes(s.data, 48, 60, 8'h00))
           fail($sformatf("port %s: MRP_TopologyChange fields %s", port_name(port), dump(s.data, 16, 60)));

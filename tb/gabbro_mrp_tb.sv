@@ -59,6 +59,7 @@ module gabbro_mrp_tb;
 
   bit outputs_valid;
   bit random_started;
+  bit host_feed;
 
   gabbro_mrp dut (
     .clk_core       (clk_core),
@@ -633,6 +634,7 @@ module gabbro_mrp_tb;
     scan_en = 1'b0;
     outputs_valid = 1'b0;
     random_started = 1'b0;
+    host_feed = 1'b0;
     line_noise = 1'b0;
     line_epoch = 0;
     errors = 0;
@@ -1642,6 +1644,65 @@ module gabbro_mrp_tb;
     void'(send(PORT_B, station(PORT_H, 0), station(PORT_B, 0), 64));
     quiesce();
     check_counters("manager", 1);
+    opening_behind_full_queue();
+  endtask
+
+  // The ring opens while ordinary frames of priority 7 fill port A's high queue, so the
+  // topology change frame and the round's test frame for A arrive at a full queue together.
+  task automatic opening_behind_full_queue();
+    localparam logic [47:0] TARGET = 48'h025A000A0001;
+    int interval;
+    int tc_before[2];
+    int seen_before[2];
+    int seen[2];
+    interval = 2048;
+    watchdog_ns = now_ns() + 100.0 * interval * period_ns;
+    note("manager: ring opening behind port A's full high queue");
+    reg_write(REG_TEST_INTERVAL, interval);
+    reg_write(REG_MRP_CFG, {OWN_PRIO, 12'b0, 4'd1});
+    static_entry(TARGET, 3'b001, 1'b1);
+    sync_round(interval);
+    tc_before[0] = model.tc_seen[0];
+    tc_before[1] = model.tc_seen[1];
+    seen_before[0] = model.test_seen[0];
+    seen_before[1] = model.test_seen[1];
+
+    // fill A's high queue from B and H at twice A's rate, then keep it full from H
+    for (int i = 0; i < QUEUE_DEPTH + 2; i++)
+      void'(send(PORT_B, TARGET, station(PORT_B, 0), 64, 7));
+    host_feed = 1'b1;
+    fork
+      while (host_feed) begin
+        if (send_q[PORT_H].size() < 2)
+          void'(send(PORT_H, TARGET, station(PORT_H, 0), 64, 7));
+        @(posedge clk_core);
+      end
+    join_none
+    while (send_q[PORT_B].size() > 0)
+      cycles(100);
+
+    // close the ring, then break it so that it opens with the queue still full
+    loop_en[0] = 1'b1;
+    loop_en[1] = 1'b1;
+    wait_ring_state(1'b1, 4 * interval);
+    loop_en[0] = 1'b0;
+    loop_en[1] = 1'b0;
+    wait_ring_state(1'b0, 4 * interval);
+    model.ring_open();
+    cycles(interval);
+    host_feed = 1'b0;
+    quiesce();
+    repeat (2)
+      sync_round(interval);
+
+    wait_tc(tc_before[0] + 2, tc_before[1] + 2);
+    seen[0] = model.test_seen[0] - seen_before[0];
+    seen[1] = model.test_seen[1] - seen_before[1];
+    note($sformatf("manager: %0d test frames on A and %0d on B across the opening", seen[0], seen[1]));
+    if (seen[0] != seen[1])
+      fail("manager: a test round's frame is missing on port A");
+    static_entry(TARGET, 3'b001, 1'b0);
+    check_counters("manager opening", 1);
   endtask
 
   // bad frames, full queues and cell exhaustion
