@@ -189,8 +189,12 @@ The frame buffer takes a cell, which may come from the MRP reserve, and reads th
 of the 60-byte frame by driving ``rm_tx_index`` from 0 to 14.
 ``rm_tx_word`` is a combinational function of ``rm_tx_index`` in the same cycle.
 It then puts a descriptor in the high queue of each port in the mask and pulses
-``rm_tx_done``, or pulses ``rm_tx_drop`` if no cell or descriptor is free.
+``rm_tx_done``.
 The ring manager drops ``rm_tx_req`` in the next cycle.
+A frame that finds no free cell, or no free high-queue descriptor on a port in its mask, is not
+dropped.
+The frame buffer leaves ``rm_tx_req`` pending and admits the frame once the cell and the
+descriptors are free.
 
 Bridges A and B show every received frame to the ring manager, whatever its class.
 ``ring_rx_valid`` pulses for each word from the bridge's word register, with

@@ -7,6 +7,7 @@ package switch_model_pkg;
   localparam int CELLS = 128;
   localparam int CELL_BYTES = 128;
   localparam int MRP_RESERVE = 8;
+  localparam int MRP_DESCRIPTORS = 2;
   localparam int FRAME_CELLS = 12;
   localparam int EGRESS_CELL_LIMIT = 48;
   localparam int MAX_STORED = 1518;
@@ -442,7 +443,8 @@ package switch_model_pkg;
         if (mask[p]) begin
           if (port_cells[p] + cells > EGRESS_CELL_LIMIT - FRAME_CELLS)
             return 1'b0;
-          if (descriptors[p][0] > QUEUE_DEPTH - 4 || descriptors[p][1] > QUEUE_DEPTH - 4)
+          if (descriptors[p][0] > QUEUE_DEPTH - 4 || descriptors[p][1] > QUEUE_DEPTH - 4 -
+              (p == PORT_H ? 0 : MRP_DESCRIPTORS - 1))
             return 1'b0;
         end
       return 1'b1;

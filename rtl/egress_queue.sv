@@ -1,5 +1,7 @@
 // Egress queue
-module egress_queue #(
+module egress_queue
+  import gabbro_pkg::*;
+#(
   parameter int QUEUE_DEPTH = 16
 ) (
   input  logic            clk,
@@ -105,7 +107,7 @@ module egress_queue #(
   assign empty = ~head_valid;
   assign room_low = used_low < USED_BITS'(QUEUE_DEPTH);
   assign room_high = used_high < USED_BITS'(QUEUE_DEPTH);
-  assign room_spare = used_high < USED_BITS'(QUEUE_DEPTH - 1);
+  assign room_spare = used_high < USED_BITS'(QUEUE_DEPTH - MRP_RESERVE_DESCRIPTORS);
 
   assign en = reserve_high | reserve_low | (|enq_valid) | deq_high | deq_low;
 

@@ -52,7 +52,6 @@ module frame_buffer
   output logic [3:0]       rm_tx_index,
   input  logic [31:0]      rm_tx_word,
   output logic             rm_tx_done,
-  output logic             rm_tx_drop,
 
   output logic [7:0]       free_cells
 );
@@ -765,24 +764,19 @@ module frame_buffer
       ring_data <= '0;
       ring_enq <= '0;
       rm_tx_done <= 1'b0;
-      rm_tx_drop <= 1'b0;
     end else begin
       ring_enq <= '0;
       rm_tx_done <= 1'b0;
-      rm_tx_drop <= 1'b0;
       case (ring_state)
+        // A refused frame stays requested and is retried until its ports have a descriptor and
+        // a cell, because the ring manager can make more MRP frames for one port than are kept.
         RING_IDLE: begin
           if (rm_tx_req && ring_empty_mask) begin
             rm_tx_done <= 1'b1;
             ring_state <= RING_DONE;
-          end else if (admit_fire && select == 2'(RING)) begin
+          end else if (admit_take && select == 2'(RING)) begin
             ring_index <= 4'd0;
-            if (admit_pass) begin
-              ring_state <= RING_FETCH;
-            end else begin
-              rm_tx_drop <= 1'b1;
-              ring_state <= RING_DONE;
-            end
+            ring_state <= RING_FETCH;
           end
         end
         RING_FETCH: begin
@@ -821,7 +815,7 @@ module frame_buffer
   assign activity = (|admit_req) | rm_tx_req | (|read_start) | (|writer_active) | (|reader_active)
                   | (|release_pending) | freed | (settle != 2'd0) | (ring_state != RING_IDLE)
                   | (|admit_grant) | (|admit_deny) | (|egress_start) | (|reserve_high)
-                  | (|reserve_low) | (|ring_enq) | rm_tx_done | rm_tx_drop | (|read_issue)
+                  | (|reserve_low) | (|ring_enq) | rm_tx_done | (|read_issue)
                   | (|read_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -204,7 +204,6 @@ module gabbro_mrp #(
   logic [3:0]       rm_tx_index;
   logic [31:0]      rm_tx_word;
   logic             rm_tx_done;
-  logic             rm_tx_drop;
   logic [1:0]       ring_rx_valid;
   logic [1:0][8:0]  ring_rx_index;
   logic [1:0][31:0] ring_rx_word;
@@ -714,7 +713,6 @@ module gabbro_mrp #(
     .rm_tx_index      (rm_tx_index),
     .rm_tx_word       (rm_tx_word),
     .rm_tx_done       (rm_tx_done),
-    .rm_tx_drop       (rm_tx_drop),
     .free_cells       (free_cells)
   );
 
@@ -876,7 +874,6 @@ module gabbro_mrp #(
     .rm_tx_index       (rm_tx_index),
     .rm_tx_word        (rm_tx_word),
     .rm_tx_done        (rm_tx_done),
-    .rm_tx_drop        (rm_tx_drop),
     .ring_rx_valid     (ring_rx_valid),
     .ring_rx_index     (ring_rx_index),
     .ring_rx_word      (ring_rx_word),

@@ -13,6 +13,7 @@ package gabbro_pkg;
   localparam int CELL_WORDS = 32;
   localparam int FRAME_CELLS = 12;
   localparam int MRP_RESERVE_CELLS = 8;
+  localparam int MRP_RESERVE_DESCRIPTORS = 2;
   localparam int EGRESS_CELL_LIMIT = 48;
 
   // frame lengths in bytes, FCS included

@@ -16,7 +16,6 @@ module mrp_frame_builder (
   input  logic [3:0]  tx_index,
   output logic [31:0] tx_word,
   input  logic        tx_done,
-  input  logic        tx_drop,
   output logic        test_sent,
   output logic        tc_sent
 );
@@ -52,7 +51,7 @@ module mrp_frame_builder (
     end
   end
 
-  // hold one request until the frame buffer answers
+  // hold one request until the frame buffer has stored the frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_req <= 1'b0;
@@ -60,7 +59,7 @@ module mrp_frame_builder (
       topology <= 1'b0;
       state <= 1'b0;
     end else if (tx_req) begin
-      if (tx_done | tx_drop) begin
+      if (tx_done) begin
         tx_req <= 1'b0;
       end
     end else if (launch_tc) begin
