@@ -292,7 +292,10 @@ MRP frames received on the host port get an empty mask when a ring role is set.
 
 A port that ``CTRL.PORT_EN`` disables gets no frame decided after the change, MRP frames
 included, and a client forwards no MRP frame received on it.
-Frames already queued for it are still sent.
+The manager makes no MRP frame for it after the change, except the test frame of a round that
+began before the change.
+Frames already queued for it, and MRP frames that the manager made before the change, are
+still sent.
 The ring manager still acts on the MRP frames that it receives.
 
 Priority
@@ -313,8 +316,9 @@ Admission
 ~~~~~~~~~
 
 The frame buffer holds 128 cells of 128 bytes.
-Eight cells, shared by both ring ports, and one high-queue descriptor on each ring port are
-kept for MRP frames, received or generated.
+Eight cells, shared by both ring ports, and two high-queue descriptors on each ring port are
+kept for MRP frames, received or generated, so ordinary frames get at most ``QUEUE_DEPTH`` - 2
+high-queue descriptors on ports A and B.
 An ordinary frame is admitted at its decision only when all of the following hold, and is
 otherwise dropped whole:
 
@@ -329,11 +333,15 @@ otherwise dropped whole:
 A descriptor is freed when its frame starts to be sent.
 An MRP frame needs one cell and one high-queue descriptor on its egress port, and may use the
 reserve.
+A frame that the ring manager makes waits until it finds them, so the manager loses none.
+A received MRP frame that finds none is dropped.
+A client therefore forwards two MRP frames that arrive for one egress port before the port
+frees a descriptor, and drops a third.
 A dropped frame is counted in ``RX_DROPS`` of its ingress port and sets ``IRQ_STATUS.DROP``.
 A frame with an empty mask is received and counted but not stored past its end.
 
-An MRP frame longer than 128 bytes is sent only up to byte 127, or up to its last byte before
-the FCS, and then ended with an inverted FCS.
+A forwarded MRP frame longer than 128 bytes is sent only up to byte 127, or up to its last
+byte before the FCS, and then ended with an inverted FCS.
 It is counted in ``RX_DROPS`` and sets ``IRQ_STATUS.DROP``.
 
 Learning
