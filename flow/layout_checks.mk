@@ -49,11 +49,18 @@ check-clocks: $(CHECK_SPEF)
 	@tclsh scripts/check_clocks.tcl $(call session_files,$(LAYOUT_CHECKS)/clocks) | tee $(LAYOUT_CHECKS)/clocks.txt
 
 # Pass only when targets and a slew limit that the layout misses are caught,
-# and a placed layout without a tree is refused
+# late SRAM clock pins fail their domain's skew while the registers' own skew
+# passes, and a placed layout without a tree is refused
 check-clocks-bad: $(CHECK_SPEF)
 	tests/checks/expect_fail.sh '^FAIL func slow: clk_core insertion [0-9.]+ ns, over 0.500' -- \
 	  $(MAKE) --no-print-directory check-clocks CHECK_MODES=func CHECK_CORNERS=slow \
 	  CHECK_CLOCK_LIMITS=tests/cases/clocks_tight_limits.tcl LAYOUT_CHECKS=$(LAYOUT_CHECKS)/bad_limits
+	tests/checks/expect_fail.sh '^FAIL func slow: clk_core skew [0-9.]+ ns with its 12 SRAM clock pins, over 0.600' -- \
+	  $(MAKE) --no-print-directory check-clocks CHECK_MODES=func CHECK_CORNERS=slow \
+	  CHECK_EXTRA_SDC=tests/cases/clocks_sram_late_taps.sdc LAYOUT_CHECKS=$(LAYOUT_CHECKS)/bad_sram
+	@grep -E '^func +slow +clk_core registers .* PASS' $(LAYOUT_CHECKS)/bad_sram/clocks.txt && \
+	  echo "check-clocks-bad: the registers' own skew passed beside the SRAM miss" || \
+	  { echo "check-clocks-bad: FAIL, the registers' row did not pass beside the SRAM miss"; exit 1; }
 	tests/checks/expect_fail.sh '^FAIL shift fast: [0-9]+ clock tree pins over their clock-path slew limit' -- \
 	  $(MAKE) --no-print-directory check-clocks CHECK_MODES=shift CHECK_CORNERS=fast \
 	  CHECK_EXTRA_SDC=tests/cases/clocks_slew_limit.sdc LAYOUT_CHECKS=$(LAYOUT_CHECKS)/bad_slew

@@ -208,6 +208,23 @@ if {[llength $double] > 0} {
   fault "[llength $double] clock pins see two clocks, such as [lindex $double 0]"
 }
 
+# Check that every connected SRAM clock pin was measured
+set sram_pins 0
+foreach master $sram_masters {
+  foreach cell [get_cells -hierarchical -filter "ref_name == $master" *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] in {A_CLK B_CLK} && [get_nets -of_objects $pin] ne ""} {
+        incr sram_pins
+      }
+    }
+  }
+}
+set sram_measured [tcl::mathop::+ 0 {*}[lmap clock [dict keys $sram_arrival] {dict size [dict get $sram_arrival $clock]}]]
+puts "SRAM clock pins: $sram_pins connected, $sram_measured measured"
+if {$sram_pins == 0 || $sram_measured != $sram_pins} {
+  fault "$sram_measured of $sram_pins connected SRAM clock pins measured"
+}
+
 # Check that the tree agrees with the SDC in func
 if {$mode eq "func"} {
   set disagree [list]
@@ -310,9 +327,11 @@ if {[llength $crowded] > 0} {
 puts "Clock tree: [dict size $tree_pins] pins on [dict size $loads] nets"
 
 # Report each domain
-# SRAM clock pins are scheduled early on purpose, so they count for insertion
-# and stay out of the registers' skew. The dividers are the roots of the
-# divided clocks and are listed apart in the same way.
+# The SRAM clock pins are scheduled early on purpose, and they count for both
+# insertion and the skew of their domain. The registers' own skew is listed
+# apart, so that a domain miss caused by the SRAM pins alone can be told from
+# one in the registers. The dividers are the roots of the divided clocks and
+# are listed apart, for insertion only.
 puts "Arrivals by domain"
 puts [table_head]
 set domains [expr {$mode eq "func" ? {clk_core clk_rmii clk_mii pclk} : {clk_core}}]
@@ -343,8 +362,10 @@ foreach clock $domains {
   }
   if {$target ne ""} {
     set limit "insertion [ns $target], $limit"
-    if {$worst > $target} {
+    if {$high > $target} {
       set result FAIL
+    }
+    if {$worst > $target} {
       fault "$clock insertion [ns $worst] ns, over [ns $target]"
     }
   }
@@ -361,6 +382,19 @@ foreach clock $domains {
     set result [expr {$target ne "" && $group_high > $target ? "FAIL" : "PASS"}]
     set note [format "early by %.3f to %.3f ns against the registers' mean" [expr {$centre - $group_high}] [expr {$centre - $group_low}]]
     row "$clock $group" [llength $times] [ns $group_low] [ns $group_high] [ns $group_skew] [expr {$target ne "" ? "insertion [ns $target]" : "none"}] $result $note
+  }
+
+  # Judge the domain's skew with its SRAM clock pins
+  if {[llength $srams] > 0} {
+    lassign [spread [concat $flops $srams]] low high skew
+    set result PASS
+    if {$skew > $skew_target} {
+      set result FAIL
+      fault "$clock skew [ns $skew] ns with its [llength $srams] SRAM clock pins, over [ns $skew_target]"
+    }
+    row "$clock with SRAM clocks" [expr {[llength $flops] + [llength $srams]}] [ns $low] [ns $high] [ns $skew] "skew [ns $skew_target]" $result
+    set ranked [lsort -real -stride 2 -index 1 [dict get $sram_arrival $clock]]
+    puts "  SRAM clock pins: [join [lmap {name time} $ranked {format "%s %.3f" $name $time}] {, }]"
   }
 }
 
