@@ -269,6 +269,13 @@ which leaves them about 8 ns.
 A larger offset would not fit the 0.6 ns skew target of ``clk_core`` with room for the tree's
 own error, so 0.5 ns is the planned value.
 
+The SRAM clock pins count in the skew of ``clk_core``, so an SRAM clock pin is also kept within
+0.55 ns of the latest register of the domain.
+Where the latest register is more than 0.05 ns after the registers' mean, the SRAM clock is
+less than 0.5 ns ahead of that mean.
+The read path then gains less, and hold repair on the SRAM inputs makes up the hold margin that
+the offset gives up.
+
 Clocks
 ------
 
@@ -322,7 +329,8 @@ Skew is at most 0.6 ns within each domain.
 It is also at most 0.6 ns between ``clk_core`` and each divided clock at the crossing
 flip-flops, which are the ``clk_core`` registers of each port bridge and the registers of its
 MAC.
-The SRAM clock pins are the only planned offset, 0.5 ns early.
+The SRAM clock pins are the only planned offset, 0.5 ns early at most and within 0.55 ns of
+the latest register of ``clk_core``.
 Every clock buffer drives at most 8 loads, the kit's fanout limit, which also applies to
 clock nets.
 The tree is built so that the slew at every clock pin is at most 150 ps at the typical corner,

@@ -21,6 +21,9 @@ set leaf_move_distance 150
 set buffer_distance 400
 set root_rows 4
 set sram_advance 0.5
+# An SRAM clock pin sits no further than this below the latest register of
+# its domain, which takes from the advance where the registers spread wide.
+set sram_window 0.55
 set forward_advance 0.25
 set divider_cell sg13g2_sdfrbpq_2
 set divider_load_buffer sg13g2_buf_2
@@ -804,6 +807,34 @@ proc move_chains_behind_gates {} {
   estimate_parasitics -placement
   puts "Delay chains: $moved moved behind their gates, $kept kept ahead for the enable's setup slack, $heads first buffers kept ahead for a long input wire"
   return $moved
+}
+
+# SRAM taps whose pins fall below the window under the latest clk_core register
+# Returns a list of {tap earliest floor}, the tap being the buffer that drives
+# the SRAM's clock pins, with the arrivals at the slow corner.
+proc early_sram_taps {window} {
+  set latencies [sink_latencies]
+  set groups [branch_groups [list [port_net clk_core]]]
+  set latest [tcl::mathfunc::max {*}[latencies_of $latencies [concat {*}[dict values $groups]]]]
+  set floor [expr {$latest - $window}]
+  set found [list]
+  foreach inst [find_macros *] {
+    set times [dict create]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in {A_CLK B_CLK} && [$iterm getNet] ne "NULL"} {
+        dict lappend times [[[$iterm getNet] getFirstOutput] getInst] [late_arrival $iterm]
+      }
+    }
+    dict for {tap arrivals} $times {
+      set earliest [tcl::mathfunc::min {*}$arrivals]
+      puts [format "SRAM tap %s: earliest pin %.3f ns, floor %.3f ns under the latest register at %.3f ns" \
+        [$tap getName] $earliest $floor $latest]
+      if {$earliest < $floor} {
+        lappend found [list $tap $earliest $floor]
+      }
+    }
+  }
+  return $found
 }
 
 # Bring every branch to its target

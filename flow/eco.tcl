@@ -169,6 +169,15 @@ if {$mode eq "clock"} {
       incr edits [pad_branch $name [$gate findITerm CLK] $average [dict get $plan targets $name] $gate]
     }
   }
+
+  # Hold each SRAM within the window under the latest register
+  # The arrivals are read again after the branches' edits, whose new nets
+  # carry no parasitics yet, and an early tap gets buffers ahead of it.
+  foreach entry [early_sram_taps $sram_window] {
+    lassign $entry tap earliest floor
+    incr edits [pad_branch [$tap getName] [$tap findITerm A] $earliest [expr {$floor + $balance_step / 2}]]
+  }
+
   if {$edits == 0} {
     puts "ECO: every branch is within its target, the database passes unchanged"
     file copy -force $build/$start.odb $build/$result.odb
