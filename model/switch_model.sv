@@ -165,6 +165,7 @@ package switch_model_pkg;
     bit returned[int];
     int test_seen[2];
     int tc_seen[2];
+    realtime test_launch[2];
     seen_fifo loop_q[2];
 
     // counters
@@ -232,6 +233,7 @@ package switch_model_pkg;
         rounds[p].clear();
         test_seen[p] = 0;
         tc_seen[p] = 0;
+        test_launch[p] = 0;
         loop_q[p].clear();
       end
       returned.delete();
@@ -768,6 +770,7 @@ package switch_model_pkg;
         last_seq[port] = seq_number;
         rounds[port].push_back(seq_number);
         test_seen[port]++;
+        test_launch[port] = s.t_launch;
         test_tx++;
         loop_q[port].push_back(s);
       end else begin

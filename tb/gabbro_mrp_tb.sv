@@ -1703,6 +1703,115 @@ module gabbro_mrp_tb;
       fail("manager: a test round's frame is missing on port A");
     static_entry(TARGET, 3'b001, 1'b0);
     check_counters("manager opening", 1);
+    closing_behind_long_frames();
+  endtask
+
+  // Two long frames hold port A's line while ordinary frames and test frames fill its high
+  // queue to QUEUE_DEPTH - 2. The ring then closes, so that port A is offered a test frame,
+  // the topology change frame and the next round's test frame before it frees a descriptor.
+  // The third must wait for the descriptor rather than be lost. The wait ends before the next
+  // round, and port B's test frame of that round leaves late, which shows that it happened.
+  task automatic closing_behind_long_frames();
+    localparam logic [47:0] TARGET = 48'h025A000A0002;
+    localparam int LONG_CYCLES = (1518 + 8) * 8;
+    int interval;
+    int tc_before[2];
+    int seen_before[2];
+    int seen[2];
+    int line_start;
+    int line_end;
+    int held_round;
+    int fill_start;
+    int queued_tests;
+    int shorts;
+    int tests_b;
+    int phase;
+    int late_rounds;
+    int late_most;
+    realtime reference;
+    interval = 2048;
+    watchdog_ns = now_ns() + 80.0 * interval * period_ns;
+    note("manager: ring closing behind two long frames on port A");
+
+    // Allow one lost round, because port B's test frame of the waiting round leaves with
+    // port A's and comes back after its round has ended.
+    reg_write(REG_MRP_CFG, {OWN_PRIO, 12'b0, 4'd2});
+    static_entry(TARGET, 3'b001, 1'b1);
+    sync_round(interval);
+    reference = model.test_launch[PORT_A];
+    tc_before[0] = model.tc_seen[0];
+    tc_before[1] = model.tc_seen[1];
+    seen_before[0] = model.test_seen[0];
+    seen_before[1] = model.test_seen[1];
+
+    // start both long frames after the next round's test frame has left port A
+    while (cycles_since(reference) < interval + 900)
+      @(posedge clk_core);
+    void'(send(PORT_B, TARGET, station(PORT_B, 0), 1518, 7));
+    void'(send(PORT_H, TARGET, station(PORT_H, 0), 1518, 7));
+    while (receiving[PORT_A] == 0)
+      @(posedge clk_core);
+    line_start = cycles_since(reference);
+    line_end = line_start + 2 * LONG_CYCLES + 96;
+
+    // pick the round that must wait, then fill the queue so that the round before it finds 19
+    held_round = (line_end - 300) / interval * interval;
+    note($sformatf("manager: port A busy from cycle %0d to %0d, round at %0d must wait", line_start, line_end,
+                   held_round));
+    if (line_end - held_round < 300 || line_end - held_round > interval - 300)
+      fail("manager: the long frames end too close to a round");
+    queued_tests = (held_round - interval - (line_start / interval + 1) * interval) / interval;
+    shorts = QUEUE_DEPTH - 2 - queued_tests;
+    fill_start = held_round - 2 * interval - 2000;
+    while (cycles_since(reference) < fill_start)
+      @(posedge clk_core);
+    note($sformatf("manager: %0d test frames queued on A, %0d ordinary frames follow", queued_tests, shorts));
+    for (int i = 0; i < shorts; i++)
+      void'(send(i % 2 ? PORT_H : PORT_B, TARGET, station(i % 2 ? PORT_H : PORT_B, 0), 64, 7));
+
+    // let port B's test frames return so that the ring closes in the round before the wait
+    while (cycles_since(reference) < held_round - interval - 1000)
+      @(posedge clk_core);
+    loop_en[1] = 1'b1;
+    wait_ring_state(1'b1, 2 * interval);
+
+    // time port B's test frames against the rounds while port A drains
+    late_rounds = 0;
+    late_most = 0;
+    tests_b = model.test_seen[PORT_B];
+    while (cycles_since(reference) < line_end + (QUEUE_DEPTH + 4) * 672) begin
+      @(posedge clk_core);
+      if (model.test_seen[PORT_B] != tests_b) begin
+        tests_b = model.test_seen[PORT_B];
+        phase = int'((model.test_launch[PORT_B] - reference) / 1ns / period_ns) % interval;
+        if (phase > interval / 4) begin
+          late_rounds++;
+          note($sformatf("manager: port B's test frame %0d cycles after its round", phase));
+        end
+        if (phase > late_most)
+          late_most = phase;
+      end
+    end
+
+    // open the ring again
+    loop_en[1] = 1'b0;
+    wait_ring_state(1'b0, 6 * interval);
+    model.ring_open();
+    quiesce();
+    repeat (2)
+      sync_round(interval);
+
+    wait_tc(tc_before[0] + 2, tc_before[1] + 2);
+    seen[0] = model.test_seen[0] - seen_before[0];
+    seen[1] = model.test_seen[1] - seen_before[1];
+    note($sformatf("manager: %0d test frames on A and %0d on B, %0d of B's late by up to %0d cycles", seen[0],
+                   seen[1], late_rounds, late_most));
+    if (seen[0] != seen[1])
+      fail("manager: a test round's frame is missing on port A");
+    if (late_rounds == 0)
+      fail("manager: no test frame waited for a descriptor on port A");
+    static_entry(TARGET, 3'b001, 1'b0);
+    check_counters("manager closing", 1);
   endtask
 
   // bad frames, full queues and cell exhaustion
