@@ -672,6 +672,7 @@ module gabbro_mrp_tb;
       "flush": test_flush();
       "database": test_database();
       "manager": test_manager();
+      "manager_wait": test_manager();
       "errors": test_errors();
       "overload": test_overload();
       "resets": test_resets();
@@ -1734,8 +1735,8 @@ module gabbro_mrp_tb;
     note("manager: ring closing behind two long frames on port A");
 
     // Allow one lost round, because port B's test frame of the waiting round leaves with
-    // port A's and comes back after its round has ended.
-    reg_write(REG_MRP_CFG, {OWN_PRIO, 12'b0, 4'd2});
+    // port A's and comes back after its round has ended. Run manager_wait allows none.
+    reg_write(REG_MRP_CFG, {OWN_PRIO, 12'b0, 4'(test_name == "manager_wait" ? 1 : 2)});
     static_entry(TARGET, 3'b001, 1'b1);
     sync_round(interval);
     reference = model.test_launch[PORT_A];
