@@ -85,14 +85,17 @@ $(BUILD)/10_final.odb: $(BUILD)/10_final.stamp
 # shift, then func, each in a session of its own, so that each pass sees the
 # extracted route of the one before. A closing func pass repairs what the
 # rerouted SRAM and port nets of the func pass moved, and reroutes only what
-# it changes.
+# it changes. The last pass delays the line inputs whose registers miss hold,
+# judged one corner at a time against the forwarded clocks.
 $(BUILD)/11_eco.odb: $(BUILD)/11_eco.stamp
 	@mkdir -p $(BUILD)/logs
-	@rm -f $(BUILD)/11_eco_clock_nominal.spef $(BUILD)/11_eco_shift_nominal.spef $(BUILD)/11_eco_func_nominal.spef $(BUILD)/11_eco_nominal.spef
+	@rm -f $(BUILD)/11_eco_clock_nominal.spef $(BUILD)/11_eco_shift_nominal.spef $(BUILD)/11_eco_func_nominal.spef
+	@rm -f $(BUILD)/11_eco_closure_nominal.spef $(BUILD)/11_eco_nominal.spef
 	$(call eco_pass,clock)
 	$(call eco_pass,shift)
 	$(call eco_pass,func)
 	$(call eco_pass,closure)
+	$(call eco_pass,ports)
 	@$(call stage_reports,11_eco)
 	$(call write_views,11_eco)
 

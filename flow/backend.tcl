@@ -41,6 +41,10 @@ set fast_window 0.55
 
 # Timing repair
 set hold_margin 0.1
+# Line inputs that miss hold get delay cells of about 0.12 ns each at the fast corner
+set port_hold_margin 0.1
+set port_delay_cell sg13g2_dlygate4sd1_1
+set port_delay_step 0.12
 set setup_margin 0.0
 set slew_margin 20
 set cap_margin 15

@@ -1,8 +1,8 @@
 # Gabbro-MRP ECO on the routed database
 source flow/backend.tcl
 set mode $::env(ECO_MODE)
-set start [dict get {clock 10_final shift 11_eco_clock func 11_eco_shift closure 11_eco_func} $mode]
-set result [dict get {clock 11_eco_clock shift 11_eco_shift func 11_eco_func closure 11_eco} $mode]
+set start [dict get {clock 10_final shift 11_eco_clock func 11_eco_shift closure 11_eco_func ports 11_eco_closure} $mode]
+set result [dict get {clock 11_eco_clock shift 11_eco_shift func 11_eco_func closure 11_eco_closure ports 11_eco} $mode]
 load_corners $start
 set block [ord::get_db_block]
 
@@ -32,7 +32,7 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
 
 # Read the mode's constraints on the built tree
 set ::scan_en_free 1
-set ::env(SDC) constraints/[dict get {clock func shift shift func func closure func} $mode].sdc
+set ::env(SDC) constraints/[dict get {clock func shift shift func func closure func ports func} $mode].sdc
 read_constraints_propagated
 set forwarded [get_clocks {rmii_a_ref_clk rmii_b_ref_clk mii_tx_clk mii_rx_clk}]
 # Judged one corner at a time in the reports, see the clock tree stage.
@@ -221,6 +221,47 @@ if {$mode eq "clock"} {
     }
   }
 
+  # Delay the line inputs whose registers miss hold
+  # The forwarded clocks' latencies mix the corners in this session, so the
+  # hold of the paths from the line inputs is read in a session for each
+  # corner. Each register input under the margin gets delay cells ahead of it,
+  # as many as its worst miss needs at the delay cell's fast-corner delay.
+  if {$mode eq "ports"} {
+    set misses [dict create]
+    foreach corner {slow fast} {
+      set output [exec env STAGE=$start CORNER=$corner PORT_HOLD_MARGIN=$port_hold_margin \
+        openroad -no_init -no_splash -exit scripts/port_hold.tcl 2>@ stderr]
+      foreach line [split $output \n] {
+        if {[regexp {^PORT_HOLD (\S+) (\S+) (\S+) from (\S+)$} $line -> at pin slack port]} {
+          puts $line
+          if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
+            dict set misses $pin $slack
+          }
+        } elseif {[string match "Port hold at *" $line]} {
+          puts $line
+        }
+      }
+    }
+    remove_fillers
+    global_route -start_incremental
+    dict for {pin slack} $misses {
+      set count [expr {int(ceil(($port_hold_margin - $slack) / $port_delay_step))}]
+      set load [get_pins $pin]
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -net [get_full_name [get_nets -of_objects $load]] -load_pins [list $load] \
+          -buffer_cell $port_delay_cell -location [pin_centroid [list $load]] \
+          -buffer_name port_hold_delay -net_name port_hold_net
+      }
+      puts [format "Port hold at %s: %.3f ns, %d delay cells ahead" $pin $slack $count]
+      incr edits $count
+    }
+    if {$edits == 0} {
+      puts "ECO: every register behind a line input meets hold by the margin, the database passes unchanged"
+      write_stage $result
+      return
+    }
+  }
+
   # Find what is left
   set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -235,50 +276,52 @@ if {$mode eq "clock"} {
 
   # Repair slew, capacitance and timing on the routed database
   # Unchanged cells are locked, so that legalizing moves only new and resized ones.
-  remove_fillers
-  global_route -start_incremental
-  repair_design -slew_margin $slew_margin -cap_margin $eco_cap_margin
+  if {$mode ne "ports"} {
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $eco_cap_margin
 
-  # Size up the drivers that repair_design leaves near a limit
-  # It judges a net by its own wire estimate, so a routed net that detours
-  # stays over its limit in the extracted parasitics. Where the driver has no
-  # larger size, a buffer at the load takes the long wire.
-  set sized [list]
-  set buffers 0
-  foreach entry [near_limit_pins $electrical_fraction] {
-    set driver [dict get $entry driver]
-    if {$driver in $sized} {
-      continue
-    }
-    set master [[[$block findInst $driver] getMaster] getName]
-    set larger ""
-    if {[regexp {^(.*_)([0-9]+)$} $master -> family drive]} {
-      foreach size {2 4 8 16} {
-        set candidate $family$size
-        if {$size > $drive && $candidate ni $dont_use_cells && [[ord::get_db] findMaster $candidate] ne "NULL"} {
-          set larger $candidate
-          break
+    # Size up the drivers that repair_design leaves near a limit
+    # It judges a net by its own wire estimate, so a routed net that detours
+    # stays over its limit in the extracted parasitics. Where the driver has no
+    # larger size, a buffer at the load takes the long wire.
+    set sized [list]
+    set buffers 0
+    foreach entry [near_limit_pins $electrical_fraction] {
+      set driver [dict get $entry driver]
+      if {$driver in $sized} {
+        continue
+      }
+      set master [[[$block findInst $driver] getMaster] getName]
+      set larger ""
+      if {[regexp {^(.*_)([0-9]+)$} $master -> family drive]} {
+        foreach size {2 4 8 16} {
+          set candidate $family$size
+          if {$size > $drive && $candidate ni $dont_use_cells && [[ord::get_db] findMaster $candidate] ne "NULL"} {
+            set larger $candidate
+            break
+          }
         }
       }
+      if {$larger ne ""} {
+        replace_cell $driver $larger
+        lappend sized $driver
+        puts "Near limit at [dict get $entry note]: driver $driver sized from $master to $larger"
+      } elseif {[dict get $entry load]} {
+        lassign [[dict get $entry iterm] getAvgXY] found x y
+        insert_buffer -buffer_cell $electrical_buffer -load_pins [get_pins [dict get $entry pin]] \
+          -location [list [microns $x] [microns $y]] -buffer_name electrical_buffer_$buffers \
+          -net_name electrical_net_$buffers
+        puts "Near limit at [dict get $entry note]: driver $driver ($master) has no larger size, buffered at the pin"
+        incr buffers
+      } else {
+        puts "Near limit at [dict get $entry note]: driver $driver ($master) has no larger size"
+      }
     }
-    if {$larger ne ""} {
-      replace_cell $driver $larger
-      lappend sized $driver
-      puts "Near limit at [dict get $entry note]: driver $driver sized from $master to $larger"
-    } elseif {[dict get $entry load]} {
-      lassign [[dict get $entry iterm] getAvgXY] found x y
-      insert_buffer -buffer_cell $electrical_buffer -load_pins [get_pins [dict get $entry pin]] \
-        -location [list [microns $x] [microns $y]] -buffer_name electrical_buffer_$buffers \
-        -net_name electrical_net_$buffers
-      puts "Near limit at [dict get $entry note]: driver $driver ($master) has no larger size, buffered at the pin"
-      incr buffers
-    } else {
-      puts "Near limit at [dict get $entry note]: driver $driver ($master) has no larger size"
-    }
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
   }
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 }
 set locked [list]
 foreach inst [$block getInsts] {
@@ -318,7 +361,7 @@ foreach net $rewired {
 # read back from a database, as non-orthogonal (DRT-1010) and stops. The
 # closing pass leaves them, so that the extracted route that it repaired on
 # stays, and relies on the router's retries.
-set pin_nets [expr {$mode eq "closure" ? [list] : [find_macros *]}]
+set pin_nets [expr {$mode in {closure ports} ? [list] : [find_macros *]}]
 foreach inst $pin_nets {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -327,7 +370,7 @@ foreach inst $pin_nets {
     }
   }
 }
-foreach bterm [expr {$mode eq "closure" ? [list] : [$block getBTerms]}] {
+foreach bterm [expr {$mode in {closure ports} ? [list] : [$block getBTerms]}] {
   set net [$bterm getNet]
   if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
     dict set touched [$net getName] $net
