@@ -45,6 +45,7 @@ set hold_margin 0.1
 set port_hold_margin 0.1
 set port_delay_cell sg13g2_dlygate4sd1_1
 set port_delay_step 0.12
+set port_delay_limit 4
 set setup_margin 0.0
 set slew_margin 20
 set cap_margin 15

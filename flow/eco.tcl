@@ -246,6 +246,9 @@ if {$mode eq "clock"} {
     global_route -start_incremental
     dict for {pin slack} $misses {
       set count [expr {int(ceil(($port_hold_margin - $slack) / $port_delay_step))}]
+      if {$count > $port_delay_limit} {
+        error [format "hold at %s misses by %.3f ns, more than %d delay cells can take" $pin $slack $port_delay_limit]
+      }
       set load [get_pins $pin]
       for {set i 0} {$i < $count} {incr i} {
         insert_buffer -net [get_full_name [get_nets -of_objects $load]] -load_pins [list $load] \

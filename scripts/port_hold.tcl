@@ -29,7 +29,7 @@ set inputs [get_ports {rmii_a_rxd* rmii_a_crs_dv rmii_a_rx_er rmii_b_rxd* rmii_b
 set count 0
 foreach path [find_timing_paths -path_delay min -from $inputs -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
   set pin [get_full_name [get_property $path endpoint]]
-  set slack [sta::time_sta_ui [get_property $path slack]]
+  set slack [get_property $path slack]
   set start [get_full_name [get_property $path startpoint]]
   puts [format "PORT_HOLD %s %s %.3f from %s" $corner $pin $slack $start]
   incr count
