@@ -58,9 +58,10 @@ check-clocks-bad: $(CHECK_SPEF)
 	tests/checks/expect_fail.sh '^FAIL func slow: clk_core skew [0-9.]+ ns with its 12 SRAM clock pins, over 0.600' -- \
 	  $(MAKE) --no-print-directory check-clocks CHECK_MODES=func CHECK_CORNERS=slow \
 	  CHECK_EXTRA_SDC=tests/cases/clocks_sram_late_taps.sdc LAYOUT_CHECKS=$(LAYOUT_CHECKS)/bad_sram
-	@grep -E '^func +slow +clk_core registers .* PASS' $(LAYOUT_CHECKS)/bad_sram/clocks.txt && \
+	@awk '$$1 == "func" && $$2 == "slow" && $$3 == "clk_core" && $$4 == "registers" { print; found = 1; skew = $$8 } \
+	  END { exit !(found && skew <= 0.6) }' $(LAYOUT_CHECKS)/bad_sram/clocks.txt && \
 	  echo "check-clocks-bad: the registers' own skew passed beside the SRAM miss" || \
-	  { echo "check-clocks-bad: FAIL, the registers' row did not pass beside the SRAM miss"; exit 1; }
+	  { echo "check-clocks-bad: FAIL, the registers' own skew did not pass beside the SRAM miss"; exit 1; }
 	tests/checks/expect_fail.sh '^FAIL shift fast: [0-9]+ clock tree pins over their clock-path slew limit' -- \
 	  $(MAKE) --no-print-directory check-clocks CHECK_MODES=shift CHECK_CORNERS=fast \
 	  CHECK_EXTRA_SDC=tests/cases/clocks_slew_limit.sdc LAYOUT_CHECKS=$(LAYOUT_CHECKS)/bad_slew
