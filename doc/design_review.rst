@@ -46,12 +46,14 @@ An item marked open has not been run yet.
      - A 2:1 overload of full-size frames takes all 128 cells, so test frames find no cell,
        the manager counts losses and opens a closed ring into a loop.
      - serious
-     - Eight cells for both ring ports and one high-queue descriptor per ring port are kept
-       for MRP frames.
+     - Eight cells for both ring ports and two high-queue descriptors per ring port are kept
+       for MRP frames, and a frame made by the ring manager waits for its cell and
+       descriptor.
        Ordinary frames are admitted only above that reserve and below 48 cells per egress
        port.
      - Bench run ``test=overload``: a manager with flooding, then three streams of 1,518-byte
-       frames, loses no test frame and counts its drops.
+       frames, loses no test frame and counts its drops. Bench run ``test=manager``: a ring
+       opening behind port A's full high queue, and a closing behind two long frames there.
    * - R4
      - Clearing the dividers with ``rst_n`` cuts a forwarded clock phase to a few ns and then
        stops the clock while the PHYs and the CPU's MAC run on.

@@ -128,7 +128,7 @@ measured from each clock's port in the ``func`` mode.
 The targets are 2.7 ns for ``clk_core`` and 3.0 ns for the divided clocks
 (*Gabbro-MRP plan*, "Clocks").
 
-.. list-table:: Insertion delay in ns, ``make check-clocks`` on the final layout of release 1.1
+.. list-table:: Insertion delay in ns, ``make check-clocks`` on the current layout
    :header-rows: 1
 
    * - Clock, from port
@@ -137,30 +137,33 @@ The targets are 2.7 ns for ``clk_core`` and 3.0 ns for the divided clocks
      - Typical (1.2 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``clk_core``, from ``clk_core``
-     - 5,890 registers
-     - 2.050 to 2.595
-     - 1.345 to 1.684
-     - 0.924 to 1.184
+     - 6,033 registers
+     - 2.431 to 2.983
+     - 1.519 to 1.915
+     - 1.011 to 1.377
    * - ``clk_core``, from ``clk_core``
      - 12 SRAM clock pins
-     - 1.952 to 2.150
-     - 1.239 to 1.428
-     - 0.835 to 1.003
+     - 2.451 to 2.688
+     - 1.526 to 1.690
+     - 1.020 to 1.137
    * - ``clk_rmii``, from ``clk_core``
      - 432 registers
-     - 2.638 to 2.924
-     - 1.694 to 1.860
-     - 1.139 to 1.272
+     - 2.804 to 3.085
+     - 1.762 to 1.947
+     - 1.177 to 1.319
    * - ``clk_mii``, from ``clk_core``
      - 222 registers
-     - 2.707 to 2.808
-     - 1.722 to 1.804
-     - 1.159 to 1.228
+     - 2.802 to 2.970
+     - 1.770 to 1.886
+     - 1.193 to 1.289
    * - ``pclk``, from ``pclk``
      - 89 registers
-     - 1.341 to 1.480
-     - 0.852 to 0.922
-     - 0.570 to 0.618
+     - 1.356 to 1.489
+     - 0.859 to 0.926
+     - 0.572 to 0.620
+
+``clk_core`` and ``clk_rmii`` are over their targets at the slow corner, which
+``signoff/pending`` lists.
 
 The phase of the forwarded clocks after reset is checked by ``make check-clock-phase``, a
 four-state simulation (Icarus) of the RTL, and by ``make check-clock-phase-netlist``, the
@@ -171,7 +174,7 @@ dividers, once with ``presetn`` as well, and asserts ``por_n`` twice more inside
 It checks that the four forwarded clocks start together after ``por_n`` and that every
 high and low phase at their ports lasts 10 ns (RMII) or 20 ns (MII), the phase that
 ``por_n`` cuts excepted.
-In the release 1.1 run both saw 1,144 phases of each RMII clock and 573 of each MII clock, all
+On the current layout both saw 1,144 phases of each RMII clock and 573 of each MII clock, all
 exactly 10 ns or 20 ns, with no error.
 
 Paths between synchronous clocks
@@ -180,7 +183,7 @@ Paths between synchronous clocks
 ``make check-clock-pairs`` times every pair of ``clk_core``, ``clk_rmii``, ``clk_mii`` and the
 four forwarded clocks on the final layout with its extracted parasitics, at each corner in
 each mode, one session each.
-The worst of each pair over the corners and modes, from the layout of release 1.1, is below.
+The worst of each pair over the corners and modes, from the current layout, is below.
 The report of every pair at each corner and mode, with the endpoint counts and the start and
 end of each worst path, is ``runs/clock_pairs_corners.txt``, and every pair meets timing.
 
@@ -257,7 +260,7 @@ The forwarded clocks keep running, so the PHYs and the CPU's MAC need no reset w
 Scan
 ----
 
-The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 826 or 827 cells
+The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, of 844 or 845 cells
 each, with 25 lockup latches (``make stitch``, ``make check-scan``,
 ``make check-scan-final``).
 Shift them on ``clk_core`` at 25 MHz with ``scan_mode`` = 1 and ``scan_en`` = 1.
@@ -330,9 +333,9 @@ It leaves out:
 ``make handoff-compare`` times the block with its parasitics in one session and the abstract
 with the model in another, at each corner, and fails when a port differs by more than 50 ps,
 the hold uncertainty of the ``func`` mode.
-On the layout of release 1.1 the largest difference of one port was 18 ps at
-the slow corner (scan clock to output at ``scan_out[2]``), 11 ps at the typical corner
-(``scan_out[0]``) and 8 ps at the fast corner (``scan_out[5]``), the model being later each
+On the current layout the largest difference of one port was 35 ps at the slow corner
+(clock to output at ``rmii_b_txd[0]``), 18 ps at the typical corner (the same port) and 9 ps
+at the fast corner (scan clock to output at ``scan_out[6]``), the model being later each
 time.
 
 Power
@@ -357,29 +360,30 @@ clock gates, the scan clock multiplexers and the switching of the clock nets.
      - SRAMs (mW)
    * - Full load (``test=workload``)
      - 81,855 to 1,634,175 (155,232 cycles)
-     - 29.71
-     - 17.58
-     - 59.2%
+     - 30.96
+     - 18.25
+     - 58.9%
      - 0.076
    * - Idle (``test=idle``)
      - 921,335 to 2,921,335 (200,000 cycles)
-     - 4.06
-     - 3.49
-     - 85.8%
+     - 4.58
+     - 3.99
+     - 87.0%
      - 0.004
 
-Idle is 13.7% of full load, against a limit of 15%, on the final layout of release 1.1 (14.9%
-in release 1.0).
+Idle is 14.8% of full load, against a limit of 15%, on the current layout (13.7% in release
+1.1, 14.9% in release 1.0).
 
 Open items
 ----------
 
-Release 1.1 (commit ba4de2e) is signed off: ``make signoff`` from a clean checkout of that
-commit, with the locked limits beside it, ended with ``SIGNOFF PASS`` with ``lock`` passing,
-and every project check passed on the same build (run record "Release 1.1").
-The views in ``views/`` are that run's, and ``signoff/pending`` is empty.
-*Gabbro-MRP release 1.1*, "Open items", lists what passes but is thin or unjudged.
-Two of its items bear on the chip top: the clock tree's upper ``clk_core`` trunk nets have
-slow edges (0.428 ns at a buffer input at the typical corner), and hold from ``mii_tx_clk``
-to ``clk_mii`` at the fast corner has 0.047 ns with the MII inputs' minimum delay of 0 ns
-after ``mii_tx_clk`` at the port, which is the budget that the chip must keep.
+The current layout is not signed off. Its die is 3,313,470 um2 against the 3,300,000 um2 of
+the outline that the specification fixed at RTL freeze, and every other check of the sign-off
+command passed on it (run record "Defect mends and a new layout").
+The outline that the specification fixes is 2,148.48 um by 1,534.68 um, so the die and the
+pin positions in the table above will change with a layout that meets it.
+The views in ``views/`` are those of the current layout.
+Release 1.1 (commit ba4de2e) is the last signed-off layout (run record "Release 1.1").
+The MII inputs' minimum delay of 0 ns after ``mii_tx_clk`` at the port is a budget that the
+chip must keep. The ECO's last pass delays the host MAC's input registers so that they meet
+hold with that budget and no more.

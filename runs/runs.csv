@@ -32,3 +32,5 @@ run,record,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 31,21_gate_chains.rst,eco,0.249,0.000,0.052,0,0,871860,first buffer kept ahead past 150 um (8198741 with the DRT-0352 handling of b2f8119): the build of the committed views; signoff run on it passed 29 checks and failed only record; idle power 13.7% of full load
 32,21_gate_chains.rst,signoff,0.249,0.000,0.052,0,0,871863,run at commit 061bdd0 (delay chains behind the gates): SIGNOFF PASS with 29 passed; make checks 22 of 22 with idle power 13.7% of full load
 33,22_release_1_1.rst,signoff,0.249,0.000,0.052,0,0,871863,release 1.1 (commit ba4de2e) with the locked limits beside it: SIGNOFF PASS with 30 passed and lock passing; make checks 23 of 23 beside it; 11_eco.odb the same as at 061bdd0
+34,23_defect_mends.rst,signoff,,,-0.066,0,,,commit b88bd8e (four RTL mends; shift times scan_en; SRAM taps within 0.55 ns of the latest clk_core register): sign-off failed slack on hold at mii_txd[2] (-0.052 slow and -0.066 fast); setup not recorded and DRC not reached because the run was stopped for the next
+35,23_defect_mends.rst,signoff,0.252,0.000,0.073,0,0,880615,ports pass of commit 3b012c4 on the closing database of run 34 (11 delay cells at the host MAC's inputs): SIGNOFF FAIL with 29 passed and goals failed on die_area_um2 3313470 against 3300000; make checks failed check-clocks on insertion (clk_core 2.983 ns and clk_rmii 3.085 ns at slow); idle power 14.8% of full load
