@@ -333,7 +333,11 @@ otherwise dropped whole:
 A descriptor is freed when its frame starts to be sent.
 An MRP frame needs one cell and one high-queue descriptor on its egress port, and may use the
 reserve.
-A frame that the ring manager makes waits until it finds them, so the manager loses none.
+The ring manager makes a frame for a ring port only once that port has a free high-queue
+descriptor, and a frame due on one port does not hold up those due on the other.
+The topology change frame goes to each ring port as it has one.
+A frame that the ring manager makes waits until it finds a cell as well, so the manager loses
+none.
 A received MRP frame that finds none is dropped.
 A client therefore forwards two MRP frames that arrive for one egress port before the port
 frees a descriptor, and drops a third.

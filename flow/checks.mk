@@ -16,13 +16,7 @@ EXPECTED_CHECKS := check-scan check-scan-final check-clocks check-topmetal2 chec
 .PHONY: checks check-xstate check-xstate-bad check-read-reset check-read-reset-bad
 .PHONY: check-clock-phase check-clock-phase-bad
 .PHONY: check-clock-phase-netlist check-clock-phase-netlist-bad check-power check-power-bad
-.PHONY: check-power-short-bound check-manager-wait
-
-# Port A's request holds port B's test frames at short test intervals
-# This run fails on the current RTL and stays out of make checks: at
-# MRP_CFG.TEST_MAX 1 the waiting round's loss opens a closed ring.
-check-manager-wait:
-	tests/checks/check_bench_run.sh $(CHECKS_DIR)/manager_wait +test=manager_wait
+.PHONY: check-power-short-bound
 
 # Four-state RTL simulation through reset
 check-xstate:

@@ -211,7 +211,6 @@ module frame_buffer
   ring_state_t     ring_state;
   logic [3:0]      ring_index;
   logic [31:0]     ring_data;
-  logic            ring_empty_mask;
 
   logic            activity;
   logic [1:0]      tail;
@@ -317,7 +316,7 @@ module frame_buffer
     for (int i = 0; i < RING; i++) begin
       candidate[i] = admit_req[i] & ~writer_active[i] & ~admit_grant[i] & ~admit_deny[i];
     end
-    candidate[RING] = ring_state == RING_IDLE && rm_tx_req && !ring_empty_mask;
+    candidate[RING] = ring_state == RING_IDLE && rm_tx_req;
     candidate_any = |candidate;
     select = 2'd0;
     for (int i = WRITERS - 1; i >= 0; i--) begin
@@ -334,7 +333,6 @@ module frame_buffer
     end
   end
 
-  assign ring_empty_mask = rm_tx_mask == 2'b00;
 
   // check room for the selected frame
   always_comb begin
@@ -769,12 +767,10 @@ module frame_buffer
       rm_tx_done <= 1'b0;
       case (ring_state)
         // A refused frame stays requested and is retried until its ports have a descriptor and
-        // a cell, because the ring manager can make more MRP frames for one port than are kept.
+        // a cell. The ring manager asks only for ports with a free high-queue descriptor, but
+        // receivers can take the MRP cells first.
         RING_IDLE: begin
-          if (rm_tx_req && ring_empty_mask) begin
-            rm_tx_done <= 1'b1;
-            ring_state <= RING_DONE;
-          end else if (admit_take && select == 2'(RING)) begin
+          if (admit_take && select == 2'(RING)) begin
             ring_index <= 4'd0;
             ring_state <= RING_FETCH;
           end

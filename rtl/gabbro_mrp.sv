@@ -874,6 +874,7 @@ module gabbro_mrp #(
     .rm_tx_index       (rm_tx_index),
     .rm_tx_word        (rm_tx_word),
     .rm_tx_done        (rm_tx_done),
+    .rm_tx_room        (queue_room_high[1:0]),
     .ring_rx_valid     (ring_rx_valid),
     .ring_rx_index     (ring_rx_index),
     .ring_rx_word      (ring_rx_word),

@@ -16,12 +16,14 @@ module mrp_frame_builder (
   input  logic [3:0]  tx_index,
   output logic [31:0] tx_word,
   input  logic        tx_done,
+  input  logic [1:0]  tx_room,
   output logic        test_sent,
   output logic        tc_sent
 );
 
   logic [1:0]  test_due;
-  logic        tc_due;
+  logic [1:0]  tc_due;
+  logic [1:0]  tc_ready;
   logic        topology;
   logic        state;
   logic [15:0] sequence_number;
@@ -29,25 +31,31 @@ module mrp_frame_builder (
   logic [15:0] transitions;
   logic        tc_second;
   logic        launch_tc;
+  logic [1:0]  test_ready;
   logic [1:0]  launch_test;
   logic        sent;
 
-  // pick the next due frame, topology change first
-  assign launch_tc = manager & ~tx_req & tc_due;
-  assign launch_test[0] = manager & ~tx_req & ~tc_due & test_due[0];
-  assign launch_test[1] = manager & ~tx_req & ~tc_due & ~test_due[0] & test_due[1];
+  // Pick the next due frame whose port has a free high-queue descriptor, topology change
+  // first. A frame for a port without one stays due, so that it does not hold up the frames
+  // of the other ring port. The topology change frame goes to the ports that have one and
+  // stays due for the rest.
+  assign tc_ready = tc_due & port_en & tx_room;
+  assign test_ready = test_due & tx_room;
+  assign launch_tc = manager & ~tx_req & (|tc_ready);
+  assign launch_test[0] = manager & ~tx_req & ~(|tc_ready) & test_ready[0];
+  assign launch_test[1] = manager & ~tx_req & ~(|tc_ready) & ~test_ready[0] & test_ready[1];
 
   // queue due frames
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       test_due <= 2'b00;
-      tc_due <= 1'b0;
+      tc_due <= 2'b00;
     end else if (!manager) begin
       test_due <= 2'b00;
-      tc_due <= 1'b0;
+      tc_due <= 2'b00;
     end else begin
       test_due <= (test_due & ~launch_test) | ({2{round_start}} & port_en);
-      tc_due <= (tc_due & ~launch_tc) | ring_change;
+      tc_due <= ((tc_due & ~({2{launch_tc}} & tc_ready)) | {2{ring_change}}) & port_en;
     end
   end
 
@@ -63,8 +71,8 @@ module mrp_frame_builder (
         tx_req <= 1'b0;
       end
     end else if (launch_tc) begin
-      tx_req <= |port_en;
-      tx_mask <= port_en;
+      tx_req <= 1'b1;
+      tx_mask <= tc_ready;
       topology <= 1'b1;
     end else if (|launch_test) begin
       tx_req <= 1'b1;
@@ -110,7 +118,7 @@ module mrp_frame_builder (
   assign test_sent = sent & ~topology;
   assign tc_sent = (sent & topology) | tc_second;
 
-  assign busy = tx_req | tc_second | tc_due | (|test_due);
+  assign busy = tx_req | tc_second | (|tc_due) | (|test_due);
 
   // select the frame word, byte 4N in bits 7:0
   always_comb begin

@@ -672,7 +672,6 @@ module gabbro_mrp_tb;
       "flush": test_flush();
       "database": test_database();
       "manager": test_manager();
-      "manager_wait": test_manager();
       "errors": test_errors();
       "overload": test_overload();
       "resets": test_resets();
@@ -1710,8 +1709,11 @@ module gabbro_mrp_tb;
   // Two long frames hold port A's line while ordinary frames and test frames fill its high
   // queue to QUEUE_DEPTH - 2. The ring then closes, so that port A is offered a test frame,
   // the topology change frame and the next round's test frame before it frees a descriptor.
-  // The third must wait for the descriptor rather than be lost. The wait ends before the next
-  // round, and port B's test frame of that round leaves late, which shows that it happened.
+  // The third must wait for the descriptor rather than be lost, and port B's test frames
+  // must leave with their rounds meanwhile, or their late return opens the closed ring at
+  // MRP_CFG.TEST_MAX 1. The wait itself does not show at the pins: a frame for A that was
+  // lost instead shows as a missing test frame on A, and one that held up port B as a late
+  // test frame on B.
   task automatic closing_behind_long_frames();
     localparam logic [47:0] TARGET = 48'h025A000A0002;
     localparam int LONG_CYCLES = (1518 + 8) * 8;
@@ -1734,9 +1736,8 @@ module gabbro_mrp_tb;
     watchdog_ns = now_ns() + 80.0 * interval * period_ns;
     note("manager: ring closing behind two long frames on port A");
 
-    // Allow one lost round, because port B's test frame of the waiting round leaves with
-    // port A's and comes back after its round has ended. Run manager_wait allows none.
-    reg_write(REG_MRP_CFG, {OWN_PRIO, 12'b0, 4'(test_name == "manager_wait" ? 1 : 2)});
+    // Allow no lost round
+    reg_write(REG_MRP_CFG, {OWN_PRIO, 12'b0, 4'd1});
     static_entry(TARGET, 3'b001, 1'b1);
     sync_round(interval);
     reference = model.test_launch[PORT_A];
@@ -1809,8 +1810,8 @@ module gabbro_mrp_tb;
                    seen[1], late_rounds, late_most));
     if (seen[0] != seen[1])
       fail("manager: a test round's frame is missing on port A");
-    if (late_rounds == 0)
-      fail("manager: no test frame waited for a descriptor on port A");
+    if (late_rounds != 0)
+      fail("manager: port B's test frame waited behind port A's");
     static_entry(TARGET, 3'b001, 1'b0);
     check_counters("manager closing", 1);
   endtask

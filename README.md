@@ -26,8 +26,6 @@ from the grown netlist. `signoff run` on the build gave `SIGNOFF FAIL` with 29 p
 items"). `check-clocks-bad` failed because it took the verdict of the registers' row, which the
 insertion miss sets, as that of their skew. It now reads their skew alone, and passed on the
 same build.
-`make check-manager-wait`, a bench run outside the sign-off runs, fails and stands in
-`signoff/pending` as well (see "Open items").
 The run is run record "Defect mends and a new layout". It is not one uninterrupted
 `make signoff`: the stages ran by make in a clone of commit b88bd8e, and the ECO's last pass,
 added after that run's sign-off found a hold miss at the MII inputs, ran by hand on its
@@ -79,7 +77,7 @@ skew of `clk_core` counts its 12 SRAM clock pins.
 
 ## Open items
 
-Three rows stand in `signoff/pending`:
+Two rows stand in `signoff/pending`:
 
 - The die area, 3,313,470 um2 against 3,300,000 um2, as above. The floorplan needs the
   frozen outline, at about 54.6% starting utilization, and a new layout.
@@ -87,12 +85,6 @@ Three rows stand in `signoff/pending`:
   2.7 ns and 3.085 ns on `clk_rmii` against 3.0 ns. The routed tree spread the `clk_core`
   branches over 0.88 ns, and the ECO's clock pass brought every gated branch up to the
   latest (a target of 2.672 ns for the core branches). Skew meets its limits.
-- `make check-manager-wait` fails. While the ring manager's test frame for port A waits for a
-  high-queue descriptor, its test frame for port B of the same round waits behind it. At
-  `MRP_TEST_INTERVAL` 2,048 with port A's high queue full behind two 1,518-byte frames, port
-  B's frame returned after its round, and at `MRP_CFG.TEST_MAX` 1 the loss opened the closed
-  ring. A wait needs three MRP frames for one ring port within one frame time of that port,
-  so intervals of 12,400 cycles or more are not affected.
 
 These pass, or no check reads them:
 
@@ -130,7 +122,6 @@ The main make targets are:
 | `make eco` | Clock tree, routing, final views and GDS, and the ECO stage (clock, shift, func, closing and line input passes) |
 | `make handoff` | The hand-off views of the final layout (database, GDS, netlists, SPEF and SDC of each mode, LEF, timing models); `make handoff-commit` copies the LEF and the models into `views/` |
 | `make checks` | The project's own checks and the bad inputs that each must fail on |
-| `make check-manager-wait` | One bench run outside the sign-off runs, which fails on the current RTL (see "Open items") |
 | `make signoff` | Every stage from a clean tree to GDS, the hand-off views, then the sign-off command and `make checks` side by side on that build, the command on the cores that the checks leave (at most `THREADS`) |
 | `make probes` | Figures that no check judges on the final layout: clock tree slew by cell kind, the registers behind the clock margins, the ECO's global route overflow, the MAC halves' placement and the balance chains' idle power, under `build/probes` |
 | `make picture`, `make clock-picture` | The pictures of the final layout in `runs/` |
