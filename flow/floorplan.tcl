@@ -179,24 +179,27 @@ proc layout_faults {core_w core_h layout} {
   return $faults
 }
 
-# Size the die from the scan cell area
+# Take the outline that the specification fixes at RTL freeze, and check that
+# it holds the memories' layout and the scan cells near the target utilization
 set margin_x [expr {$margin_sites * $site_w}]
 set margin_y [expr {$margin_rows * $row_h}]
-set rows [expr {int(ceil(($way_h * 2 + $bank_h * 2 + 2 * $channel_min) / $row_h))}]
-while 1 {
-  set core_h [expr {$rows * $row_h}]
-  set die_h [expr {$core_h + 2 * $margin_y}]
-  set die_w [expr {round($die_aspect * $die_h / $site_w) * $site_w}]
-  set core_w [expr {$die_w - 2 * $margin_x}]
-  set layout [arrange $core_w $core_h]
-  set utilization [expr {$scan_area / [row_area $core_w $core_h $layout]}]
-  if {[llength [layout_faults $core_w $core_h $layout]] == 0 && $utilization <= $target_utilization} {
-    break
-  }
-  if {$rows > 2000} {
-    error "no die found: [layout_faults $core_w $core_h $layout]"
-  }
-  incr rows
+set die_w $die_width
+set die_h $die_height
+set core_w [expr {$die_w - 2 * $margin_x}]
+set core_h [expr {$die_h - 2 * $margin_y}]
+set rows [expr {round($core_h / $row_h)}]
+if {abs($rows * $row_h - $core_h) > 1e-6 || abs(round($core_w / $site_w) * $site_w - $core_w) > 1e-6} {
+  error [format "core %.2f x %.2f um is not a whole number of rows and sites" $core_w $core_h]
+}
+set layout [arrange $core_w $core_h]
+set faults [layout_faults $core_w $core_h $layout]
+if {[llength $faults] > 0} {
+  error "the outline does not hold the memories: [join $faults {, }]"
+}
+set utilization [expr {$scan_area / [row_area $core_w $core_h $layout]}]
+if {$utilization > $target_utilization + $utilization_allowance} {
+  error [format "planned utilization %.1f%% is over %.1f%%" [expr {100 * $utilization}] \
+    [expr {100 * ($target_utilization + $utilization_allowance)}]]
 }
 puts [format "Die %.2f x %.2f um, core %.2f x %.2f um, %d rows, planned utilization %.1f%%" \
   $die_w $die_h $core_w $core_h $rows [expr {100 * $utilization}]]
