@@ -149,7 +149,137 @@ proc pad_branch {name clock_pin average target {gate NULL}} {
   }
   puts [format "Branch %s: mean %.3f ns, target %.3f ns, %s %d buffers %s" $name $average \
     $target [expr {$miss > 0 ? "added" : "removed"}] $done [expr {$behind ? "behind the gate" : "ahead"}]]
-  return [expr {$done > 0}]
+  return $done
+}
+
+# Take up to count buffers out of the delay chain ahead of a leaf net
+# The loads of the chain's last buffer go to the buffer's input net, as long
+# as that net is a link of the chain that feeds nothing else, so that no tree
+# net gains loads. Returns the number of buffers taken out and the name of the
+# buffer that then drives the leaf.
+proc shorten_leaf_chain {leaf count} {
+  global rewired
+  set block [ord::get_db_block]
+  set done 0
+  while {$done < $count} {
+    set buffer [$block findInst $leaf]
+    if {$buffer eq "NULL" || ![string match clock_branch_* $leaf]} {
+      break
+    }
+    set output [[$buffer findITerm X] getNet]
+    set input [[$buffer findITerm A] getNet]
+    set feeder [$input getFirstOutput]
+    if {$feeder eq "NULL" || ![string match clock_branch_* [[$feeder getInst] getName]] || [llength [$input getITerms]] != 2} {
+      break
+    }
+    set loads [list]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    odb::dbInst_destroy $buffer
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+    lappend rewired $input
+    set leaf [[$feeder getInst] getName]
+    incr done
+  }
+  list $done $leaf
+}
+
+# Give a late cell its clock from an earlier net of its domain's tree below root
+# The cell is a gate, or a tree buffer that drives registers alone. A new tap
+# buffer goes beside the nearest pin of a net with room under the fanout limit,
+# within tap_reach of the cell, so that the net gains only a stub and its
+# other loads keep their arrivals. The net is the one whose arrival at that
+# pin, with the buffer and the wire on to the cell, comes nearest the arrival
+# that the cell's clock pin needs, and within balance_tolerance of it. Only a
+# cell whose clock net is no delay chain and keeps other loads is moved; one
+# that is alone on its net moves the buffer ahead of it. Returns 1 if a cell
+# moved.
+proc earlier_tap {inst clock_pin root lateness} {
+  global tap_buffer tap_reach balance_tolerance rewired
+  set block [ord::get_db_block]
+  set old [$clock_pin getNet]
+  set driver [$old getFirstOutput]
+  set name [$inst getName]
+  if {$driver eq "NULL" || [string match clock_branch_* [[$driver getInst] getName]]} {
+    puts [format "Late %s by %.3f ns: its clock net is a delay chain, not moved" $name $lateness]
+    return 0
+  }
+  set others 0
+  foreach iterm [$old getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $clock_pin} {
+      incr others
+    }
+  }
+  if {$others == 0} {
+    # The buffer ahead drives this cell alone, so it moves in its place.
+    set upstream [$driver getInst]
+    if {[regexp {^sg13g2_buf_} [[$upstream getMaster] getName]]} {
+      return [earlier_tap $upstream [$upstream findITerm A] $root $lateness]
+    }
+    puts [format "Late %s by %.3f ns: alone on its clock net, not moved" $name $lateness]
+    return 0
+  }
+  set now [late_arrival $clock_pin]
+  set wanted [expr {$now - $lateness}]
+  lassign [iterm_xy $clock_pin] x y
+  set best ""
+  set error 1e9
+  foreach net [clock_nets $root] {
+    if {$net eq $old || [llength [$net getITerms]] + [llength [$net getBTerms]] > 8} {
+      continue
+    }
+    set source [$net getFirstOutput]
+    if {$source eq "NULL" || [string match clock_branch_* [[$source getInst] getName]] || [$source getInst] eq $inst} {
+      continue
+    }
+    set nearest ""
+    set reach [dbu $tap_reach]
+    foreach iterm [$net getITerms] {
+      lassign [iterm_xy $iterm] px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$distance <= $reach} {
+        set reach $distance
+        set nearest $iterm
+      }
+    }
+    if {$nearest eq ""} {
+      continue
+    }
+    set estimate [expr {[late_arrival $nearest] + 0.12 + 0.0006 * [microns $reach]}]
+    if {abs($estimate - $wanted) < $error} {
+      set error [expr {abs($estimate - $wanted)}]
+      set best [list $net $estimate $nearest]
+    }
+  }
+  if {$best eq "" || $error > $balance_tolerance} {
+    puts [format "Late %s by %.3f ns: no net within reach gives %.3f ns at its clock pin" $name $lateness $wanted]
+    return 0
+  }
+  lassign $best net estimate nearest
+  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] clock_tap_eco_[regsub -all {[^A-Za-z0-9]+} $name _]]
+  lassign [iterm_xy $nearest] tx ty
+  $tap setLocation $tx $ty
+  $tap setPlacementStatus PLACED
+  set output [odb::dbNet_create $block [$tap getName]_net]
+  $output setSigType CLOCK
+  [$tap findITerm A] connect $net
+  [$tap findITerm X] connect $output
+  foreach supply {VDD VSS} {
+    [$tap findITerm $supply] connect [$block findNet $supply]
+  }
+  $clock_pin disconnect
+  $clock_pin connect $output
+  lappend rewired $old $net
+  puts [format "Late %s by %.3f ns: clock pin at %.3f ns moved to a tap on %s, estimated %.3f ns" \
+    $name $lateness $now [$net getName] $estimate]
+  return 1
 }
 
 if {$mode eq "clock"} {
@@ -159,14 +289,99 @@ if {$mode eq "clock"} {
   # The incremental route starts ahead of the edits. Started after them, it
   # took the new nets as routed, and gave guides only to those whose cells the
   # legalizer then moved, so the detailed router left the rest without wires.
+  #
+  # No branch is padded so far that its latest register comes within
+  # insertion_guard of its domain's insertion target, since the later passes'
+  # repairs and the extraction after them add to it. A gated branch above
+  # that first loses buffers of its delay chain, and a gate that stays late
+  # then takes its clock from an earlier net of the tree. In a branch without
+  # a gate, each late leaf net's buffer does so.
+  set insertion_targets {clk_core 2.7 clk_rmii 3.0 clk_mii 3.0}
+  set insertion_guard 0.12
+  set tap_reach 250.0
   set plan [branch_plan]
+  set roots [dict create clk_core [port_net clk_core]]
+  set domains [dict create]
+  foreach name [dict keys [branch_groups [list [port_net clk_core]]]] {
+    dict set domains $name clk_core
+  }
+  foreach domain {rmii mii} {
+    set net [[[clock_cell *u_clocks*u_mux_${domain}*] findITerm X] getNet]
+    dict set roots clk_$domain $net
+    foreach name [dict keys [branch_groups [list $net]]] {
+      dict set domains $name clk_$domain
+    }
+  }
+
+  # Split a branch without a gate into its leaf nets
+  # Returns a dict from each leaf net's driving buffer to the net's pins.
+  proc leaf_sets {pins} {
+    set leaves [dict create]
+    foreach pin $pins {
+      set driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict lappend leaves [[$driver getInst] getName] $pin
+      }
+    }
+    return $leaves
+  }
+
+  # The cap of a set of arrivals: the insertion target less the guard and the
+  # latest arrival's lead over the mean
+  proc insertion_cap {times limit guard} {
+    expr {$limit - $guard - ([tcl::mathfunc::max {*}$times] - [mean $times])}
+  }
+
+  set latencies [sink_latencies]
+  set targets [dict get $plan targets]
+  set capped 0
+  dict for {name pins} [dict get $plan groups] {
+    set times [latencies_of $latencies $pins]
+    if {[llength $times] == 0 || ![dict exists $domains $name] || [$block findInst $name] eq "NULL"} {
+      continue
+    }
+    set cap [insertion_cap $times [dict get $insertion_targets [dict get $domains $name]] $insertion_guard]
+    if {[dict get $targets $name] > $cap} {
+      dict set targets $name $cap
+      incr capped
+    }
+  }
+  puts "Insertion: $capped gated branch targets capped at their domain's insertion target less [format %.3f $insertion_guard] ns and their own spread above the mean"
+
   remove_fillers
   global_route -start_incremental
   set edits 0
   dict for {name average} [branch_means [dict get $plan groups]] {
     set gate [$block findInst $name]
     if {$gate ne "NULL"} {
-      incr edits [pad_branch $name [$gate findITerm CLK] $average [dict get $plan targets $name] $gate]
+      set done [pad_branch $name [$gate findITerm CLK] $average [dict get $targets $name] $gate]
+      incr edits $done
+      set late [expr {$average - $done * $balance_step - [dict get $targets $name]}]
+      if {$late > $balance_tolerance / 2 && [dict exists $domains $name]} {
+        incr edits [earlier_tap $gate [$gate findITerm CLK] [dict get $roots [dict get $domains $name]] $late]
+      }
+    } elseif {[dict exists $domains $name]} {
+      set limit [dict get $insertion_targets [dict get $domains $name]]
+      dict for {leaf pins} [leaf_sets [dict get $plan groups $name]] {
+        set times [latencies_of $latencies $pins]
+        set target [expr {min([dict get $targets $name], [insertion_cap $times $limit $insertion_guard])}]
+        set late [expr {[mean $times] - $target}]
+        set buffer [$block findInst $leaf]
+        if {$late > $balance_tolerance / 2 && [string match clock_branch_* $leaf]} {
+          lassign [shorten_leaf_chain $leaf [expr {int($late / $balance_step + 0.5)}]] done head
+          puts [format "Late %s by %.3f ns: %d buffers of its delay chain taken out" $leaf $late $done]
+          incr edits $done
+          set late [expr {$late - $done * $balance_step}]
+          set buffer [$block findInst $head]
+        }
+        if {$late > $balance_tolerance / 2} {
+          if {[regexp {^sg13g2_buf_} [[$buffer getMaster] getName]]} {
+            incr edits [earlier_tap $buffer [$buffer findITerm A] [dict get $roots [dict get $domains $name]] $late]
+          } else {
+            puts [format "Late %s by %.3f ns: no buffer drives the leaf net, left" $leaf $late]
+          }
+        }
+      }
     }
   }
 
