@@ -194,7 +194,8 @@ proc shorten_leaf_chain {leaf count} {
 # Give a late cell its clock from an earlier net of its domain's tree below root
 # The cell is a gate, or a tree buffer that drives registers alone. A new tap
 # buffer goes beside the nearest pin of a net with room under the fanout limit,
-# within tap_reach of the cell, so that the net gains only a stub and its
+# driven by no delay chain buffer or tap of this pass, within tap_reach of the
+# cell, so that the net gains only a stub and its
 # other loads keep their arrivals. The net is the one whose arrival at that
 # pin, with the buffer and the wire on to the cell, comes nearest the arrival
 # that the cell's clock pin needs, and within balance_tolerance of it. Only a
@@ -236,7 +237,7 @@ proc earlier_tap {inst clock_pin root lateness} {
       continue
     }
     set source [$net getFirstOutput]
-    if {$source eq "NULL" || [string match clock_branch_* [[$source getInst] getName]] || [$source getInst] eq $inst} {
+    if {$source eq "NULL" || [$source getInst] eq $inst || [regexp {^clock_(branch|tap_eco)_} [[$source getInst] getName]]} {
       continue
     }
     set nearest ""
@@ -295,7 +296,10 @@ if {$mode eq "clock"} {
   # repairs and the extraction after them add to it. A gated branch above
   # that first loses buffers of its delay chain, and a gate that stays late
   # then takes its clock from an earlier net of the tree. In a branch without
-  # a gate, each late leaf net's buffer does so.
+  # a gate, each leaf net above the cap itself loses buffers of the delay chain
+  # ahead of it, or its buffer takes such a tap; below the cap it stays, as the
+  # tree stage left it. A tap made in this pass, which has no parasitics yet,
+  # feeds no other.
   set insertion_targets {clk_core 2.7 clk_rmii 3.0 clk_mii 3.0}
   set insertion_guard 0.12
   set tap_reach 250.0
@@ -364,8 +368,7 @@ if {$mode eq "clock"} {
       set limit [dict get $insertion_targets [dict get $domains $name]]
       dict for {leaf pins} [leaf_sets [dict get $plan groups $name]] {
         set times [latencies_of $latencies $pins]
-        set target [expr {min([dict get $targets $name], [insertion_cap $times $limit $insertion_guard])}]
-        set late [expr {[mean $times] - $target}]
+        set late [expr {[mean $times] - [insertion_cap $times $limit $insertion_guard]}]
         set buffer [$block findInst $leaf]
         if {$late > $balance_tolerance / 2 && [string match clock_branch_* $leaf]} {
           lassign [shorten_leaf_chain $leaf [expr {int($late / $balance_step + 0.5)}]] done head
