@@ -23,7 +23,7 @@ $(BUILD)/10_final.stamp: $(BUILD)/9_route.odb FORCE
 	@$(STAMP) $@ "" flow/final.tcl $(VIEWS) $(BACKEND) $(MODES_SDC) $<
 
 $(BUILD)/11_eco.stamp: $(BUILD)/10_final.odb FORCE
-	@$(STAMP) $@ "" flow/eco.tcl $(VIEWS) $(BACKEND) $(MODES_SDC) $<
+	@$(STAMP) $@ "" flow/eco.tcl scripts/extract_corners.tcl scripts/port_hold.tcl $(VIEWS) $(BACKEND) $(MODES_SDC) $<
 
 # Time a stage in each mode and corner, one session each
 # A report that fails is named, and the stage's database stays.
