@@ -336,8 +336,10 @@ reserve.
 The ring manager makes a frame for a ring port only once that port has a free high-queue
 descriptor, and a frame due on one port does not hold up those due on the other.
 The topology change frame goes to each ring port as it has one.
-A frame that the ring manager makes waits until it finds a cell as well, so the manager loses
-none.
+A frame that the ring manager makes waits until it finds a cell as well.
+A ring port that waits for a descriptor keeps the topology change frames of up to three ring
+changes due, and one test frame for all the rounds that begin meanwhile, which carries the
+sequence number of the latest.
 A received MRP frame that finds none is dropped.
 A client therefore forwards two MRP frames that arrive for one egress port before the port
 frees a descriptor, and drops a third.
@@ -504,6 +506,8 @@ Manager
 
 Every ``MRP_TEST_INTERVAL`` cycles the manager sends one test frame on port A and one on
 port B, in the high queues.
+A ring port whose high queue stays full for longer than an interval gets fewer, as
+"Admission" states.
 Setting ``CTRL.ROLE`` to 2 starts the first test round at once, and no loss is counted before it.
 The sequence number is 1 in the first round after ``rst_n`` and continues across role
 changes.

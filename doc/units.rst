@@ -185,6 +185,8 @@ Ring manager
 The ring manager sends frames through the frame buffer as a fourth writer.
 It raises ``rm_tx_req`` with ``rm_tx_mask`` (bit 0 port A, bit 1 port B) when a frame is
 ready, and holds the frame's fields until the end.
+It asks only for ports whose bit of ``rm_tx_room`` is set, which is the high queue's
+``room_high`` (fewer than ``QUEUE_DEPTH`` descriptors used).
 The frame buffer takes a cell, which may come from the MRP reserve, and reads the 15 words
 of the 60-byte frame by driving ``rm_tx_index`` from 0 to 14.
 ``rm_tx_word`` is a combinational function of ``rm_tx_index`` in the same cycle.

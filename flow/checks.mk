@@ -8,12 +8,14 @@ CHECKS_DIR := build/checks
 # included, so a check that no fragment defines yet is simply not in it.
 # Expected checks that are missing are named but do not fail the aggregate.
 OWN_CHECKS += check-xstate check-xstate-bad check-read-reset check-read-reset-bad
+OWN_CHECKS += check-builder check-builder-bad
 OWN_CHECKS += check-clock-phase check-clock-phase-bad
 OWN_CHECKS += check-clock-phase-netlist check-clock-phase-netlist-bad check-power check-power-bad
 OWN_CHECKS += check-power-short-bound
 EXPECTED_CHECKS := check-scan check-scan-final check-clocks check-topmetal2 check-clock-pairs
 
 .PHONY: checks check-xstate check-xstate-bad check-read-reset check-read-reset-bad
+.PHONY: check-builder check-builder-bad
 .PHONY: check-clock-phase check-clock-phase-bad
 .PHONY: check-clock-phase-netlist check-clock-phase-netlist-bad check-power check-power-bad
 .PHONY: check-power-short-bound
@@ -33,6 +35,14 @@ check-read-reset:
 check-read-reset-bad:
 	tests/checks/expect_fail.sh '^FAIL read of 0x[0-9a-f]+ with rst_n [0-9.]+ ns before the load edge' -- \
 	  tests/checks/check_read_reset.sh $(CHECKS_DIR)/read_reset_bad tests/cases/read_reset_core_cleared.patch
+
+# MRP frame builder with ports that have no free descriptor
+check-builder:
+	tests/checks/check_builder.sh $(CHECKS_DIR)/builder
+
+check-builder-bad:
+	tests/checks/expect_fail.sh '^FAIL two changes: topology change frames on port A 2 and port B 1' -- \
+	  tests/checks/check_builder.sh $(CHECKS_DIR)/builder_bad tests/cases/builder_merged_changes.patch
 
 # Forwarded clock phases through rst_n at every divider phase
 check-clock-phase:

@@ -767,8 +767,7 @@ module frame_buffer
       rm_tx_done <= 1'b0;
       case (ring_state)
         // A refused frame stays requested and is retried until its ports have a descriptor and
-        // a cell. The ring manager asks only for ports with a free high-queue descriptor, but
-        // receivers can take the MRP cells first.
+        // a cell.
         RING_IDLE: begin
           if (admit_take && select == 2'(RING)) begin
             ring_index <= 4'd0;

@@ -22,6 +22,7 @@ module mrp_frame_builder (
 );
 
   logic [1:0]  test_due;
+  logic [1:0][1:0] tc_count;
   logic [1:0]  tc_due;
   logic [1:0]  tc_ready;
   logic        topology;
@@ -39,25 +40,40 @@ module mrp_frame_builder (
   // first. A frame for a port without one stays due, so that it does not hold up the frames
   // of the other ring port. The topology change frame goes to the ports that have one and
   // stays due for the rest.
+  assign tc_due[0] = tc_count[0] != 2'd0;
+  assign tc_due[1] = tc_count[1] != 2'd0;
   assign tc_ready = tc_due & port_en & tx_room;
   assign test_ready = test_due & tx_room;
   assign launch_tc = manager & ~tx_req & (|tc_ready);
   assign launch_test[0] = manager & ~tx_req & ~(|tc_ready) & test_ready[0];
   assign launch_test[1] = manager & ~tx_req & ~(|tc_ready) & ~test_ready[0] & test_ready[1];
 
-  // queue due frames
+  // Queue due frames. Each ring change makes one topology change frame due on each enabled
+  // ring port, and a port that waits for a descriptor keeps up to three due.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       test_due <= 2'b00;
-      tc_due <= 2'b00;
+      tc_count <= '0;
     end else if (!manager) begin
       test_due <= 2'b00;
-      tc_due <= 2'b00;
+      tc_count <= '0;
     end else begin
       test_due <= (test_due & ~launch_test) | ({2{round_start}} & port_en);
-      tc_due <= ((tc_due & ~({2{launch_tc}} & tc_ready)) | {2{ring_change}}) & port_en;
+      for (int p = 0; p < 2; p++) begin
+        if (!port_en[p]) begin
+          tc_count[p] <= 2'd0;
+        end else begin
+          tc_count[p] <= tc_left(tc_count[p], launch_tc & tc_ready[p], ring_change);
+        end
+      end
     end
   end
+
+  function automatic logic [1:0] tc_left(logic [1:0] count, logic taken, logic added);
+    logic [1:0] left;
+    left = count - 2'(taken);
+    return left + 2'(added && left != 2'd3);
+  endfunction
 
   // hold one request until the frame buffer has stored the frame
   always_ff @(posedge clk or negedge rst_n) begin
