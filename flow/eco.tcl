@@ -399,7 +399,7 @@ if {$mode eq "clock"} {
   if {$edits == 0} {
     puts "ECO: every branch is within its target, the database passes unchanged"
     file copy -force $build/$start.odb $build/$result.odb
-    return
+    exit
   }
 } else {
   # Centre the divided and pclk trees on the core's window in shift
@@ -479,7 +479,7 @@ if {$mode eq "clock"} {
     if {$edits == 0} {
       puts "ECO: every register behind a line input meets hold by the margin, the database passes unchanged"
       write_stage $result
-      return
+      exit
     }
   }
 
@@ -492,7 +492,7 @@ if {$mode eq "clock"} {
   if {$edits == 0 && $wns >= 0 && $hold >= 0 && $near == 0} {
     puts "ECO: no setup, hold or electrical miss is left in $mode, the database passes unchanged"
     write_stage $result
-    return
+    exit
   }
 
   # Repair slew, capacitance and timing on the routed database
