@@ -301,7 +301,7 @@ if {$mode eq "clock"} {
   # tree stage left it. A tap made in this pass, which has no parasitics yet,
   # feeds no other.
   set insertion_targets {clk_core 2.7 clk_rmii 3.0 clk_mii 3.0}
-  set insertion_guard 0.12
+  set insertion_guard 0.2
   set tap_reach 250.0
   set plan [branch_plan]
   set roots [dict create clk_core [port_net clk_core]]
