@@ -399,6 +399,13 @@ that bring their registers to the core's arrival.
 After routing, the ECO stage balances the gated branches again on the extracted tree, and its
 shift pass centres each divided and ``pclk`` tree's window of register arrivals on the core's
 window with buffers ahead of those scan inputs, because skew in shift spans every register.
+The ECO's clock pass pads no branch beyond its domain's insertion target less 0.2 ns and less
+its latest register's lead over its mean, since the later passes and the final extraction
+add to it.
+A gated branch above that loses buffers of its chain, and a gate that stays late takes its
+clock from a new tap buffer beside the nearest pin of an earlier tree net within 250 um.
+In a branch without a gate, a leaf net above that loses buffers of the delay chain ahead of
+it, or its buffer takes such a tap.
 
 The budget below is at the slow corner with the 5% derate, for the registers furthest from the
 entry (the south-west and south-east corners, about 1.9 mm away).
@@ -434,9 +441,9 @@ The divided clocks arrive about 0.3 ns after the core's registers, because the d
 multiplexer add about 1.0 ns ahead of a trunk as long as the core's.
 With the core branches balanced to a common arrival near their latest, the spread that is left
 is the spread inside each local tree, about 0.2 to 0.3 ns at the slow corner.
-The skew targets can therefore be met, but the 2.7 ns insertion target of ``clk_core`` can't be
-met at the slow corner for the registers of the far regions from the north-centre entry, which
-reach about 2.6 ns before balancing and 2.9 ns after it.
+The skew targets can therefore be met, and the 2.7 ns insertion target of ``clk_core`` only if
+the balancing stops short of it, because the registers of the far regions from the north-centre
+entry reach about 2.6 ns before balancing.
 At the typical and fast corners the insertion is 2.1 and 1.6 ns.
 
 Timing targets
