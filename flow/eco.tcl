@@ -197,6 +197,57 @@ proc shorten_leaf_chain {leaf count} {
   list $done $leaf
 }
 
+# Size up the drivers of pins near a slew or capacitance limit
+# Each round takes every such driver one size up and reads the pins again, and
+# a resized driver keeps its net's parasitics. Where the driver has no larger
+# size, a buffer at the load takes the long wire. Returns the number of edits.
+proc repair_near_limits {rounds} {
+  global electrical_fraction electrical_buffer dont_use_cells electrical_buffers
+  set block [ord::get_db_block]
+  set edits 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set sized [list]
+    foreach entry [near_limit_pins $electrical_fraction] {
+      set driver [dict get $entry driver]
+      if {$driver in $sized} {
+        continue
+      }
+      set master [[[$block findInst $driver] getMaster] getName]
+      set larger ""
+      if {[regexp {^(.*_)([0-9]+)$} $master -> family drive]} {
+        foreach size {2 4 8 16} {
+          set candidate $family$size
+          if {$size > $drive && $candidate ni $dont_use_cells && [[ord::get_db] findMaster $candidate] ne "NULL"} {
+            set larger $candidate
+            break
+          }
+        }
+      }
+      if {$larger ne ""} {
+        replace_cell $driver $larger
+        lappend sized $driver
+        incr edits
+        puts "Near limit at [dict get $entry note]: driver $driver sized from $master to $larger"
+      } elseif {[dict get $entry load]} {
+        lassign [[dict get $entry iterm] getAvgXY] found x y
+        insert_buffer -buffer_cell $electrical_buffer -load_pins [get_pins [dict get $entry pin]] \
+          -location [list [microns $x] [microns $y]] -buffer_name electrical_buffer_$electrical_buffers \
+          -net_name electrical_net_$electrical_buffers
+        incr electrical_buffers
+        incr edits
+        puts "Near limit at [dict get $entry note]: driver $driver ($master) has no larger size, buffered at the pin"
+      } else {
+        puts "Near limit at [dict get $entry note]: driver $driver ($master) has no larger size"
+      }
+    }
+    if {[llength $sized] == 0} {
+      break
+    }
+  }
+  return $edits
+}
+set electrical_buffers 0
+
 # Give a late cell its clock from an earlier net of its domain's tree below root
 # The cell is a gate, or a tree buffer that drives registers alone. A new tap
 # buffer goes beside the nearest pin of a net with room under the fanout limit,
@@ -484,9 +535,14 @@ if {$mode eq "clock"} {
       puts [format "Port hold at %s: %.3f ns, %d delay cells ahead" $pin $slack $count]
       incr edits $count
     }
+
+    # Size up the drivers that the closing pass left near a limit
+    # Its repairs made nets without parasitics in its own session, which it
+    # could not judge. Here every net has the closing pass's extraction.
+    incr edits [repair_near_limits 4]
     if {$edits == 0} {
-      puts "ECO: every register behind a line input meets hold by the margin, the database passes unchanged"
-      write_stage $result
+      puts "ECO: every register behind a line input meets hold by the margin and no pin is near a slew or capacitance limit, the database passes unchanged"
+      file copy -force $build/$start.odb $build/$result.odb
       exit
     }
   }
@@ -512,41 +568,8 @@ if {$mode eq "clock"} {
 
     # Size up the drivers that repair_design leaves near a limit
     # It judges a net by its own wire estimate, so a routed net that detours
-    # stays over its limit in the extracted parasitics. Where the driver has no
-    # larger size, a buffer at the load takes the long wire.
-    set sized [list]
-    set buffers 0
-    foreach entry [near_limit_pins $electrical_fraction] {
-      set driver [dict get $entry driver]
-      if {$driver in $sized} {
-        continue
-      }
-      set master [[[$block findInst $driver] getMaster] getName]
-      set larger ""
-      if {[regexp {^(.*_)([0-9]+)$} $master -> family drive]} {
-        foreach size {2 4 8 16} {
-          set candidate $family$size
-          if {$size > $drive && $candidate ni $dont_use_cells && [[ord::get_db] findMaster $candidate] ne "NULL"} {
-            set larger $candidate
-            break
-          }
-        }
-      }
-      if {$larger ne ""} {
-        replace_cell $driver $larger
-        lappend sized $driver
-        puts "Near limit at [dict get $entry note]: driver $driver sized from $master to $larger"
-      } elseif {[dict get $entry load]} {
-        lassign [[dict get $entry iterm] getAvgXY] found x y
-        insert_buffer -buffer_cell $electrical_buffer -load_pins [get_pins [dict get $entry pin]] \
-          -location [list [microns $x] [microns $y]] -buffer_name electrical_buffer_$buffers \
-          -net_name electrical_net_$buffers
-        puts "Near limit at [dict get $entry note]: driver $driver ($master) has no larger size, buffered at the pin"
-        incr buffers
-      } else {
-        puts "Near limit at [dict get $entry note]: driver $driver ($master) has no larger size"
-      }
-    }
+    # stays over its limit in the extracted parasitics.
+    repair_near_limits 1
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
