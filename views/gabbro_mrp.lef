@@ -9,13 +9,13 @@ END UNITS
 MACRO gabbro_mrp
   FOREIGN gabbro_mrp 0 0 ;
   CLASS BLOCK ;
-  SIZE 2153.76 BY 1538.46 ;
+  SIZE 2148.48 BY 1534.68 ;
   PIN apb_paddr[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1281.98 1537.74 1282.18 1538.46 ;
+        RECT  1279.1 1533.96 1279.3 1534.68 ;
     END
   END apb_paddr[0]
   PIN apb_paddr[10]
@@ -23,7 +23,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1089.98 1537.74 1090.18 1538.46 ;
+        RECT  1087.1 1533.96 1087.3 1534.68 ;
     END
   END apb_paddr[10]
   PIN apb_paddr[11]
@@ -31,7 +31,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1089.02 1537.74 1089.22 1538.46 ;
+        RECT  1086.14 1533.96 1086.34 1534.68 ;
     END
   END apb_paddr[11]
   PIN apb_paddr[1]
@@ -39,7 +39,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1281.02 1537.74 1281.22 1538.46 ;
+        RECT  1278.14 1533.96 1278.34 1534.68 ;
     END
   END apb_paddr[1]
   PIN apb_paddr[2]
@@ -47,7 +47,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1088.06 1537.74 1088.26 1538.46 ;
+        RECT  1085.18 1533.96 1085.38 1534.68 ;
     END
   END apb_paddr[2]
   PIN apb_paddr[3]
@@ -55,7 +55,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1087.1 1537.74 1087.3 1538.46 ;
+        RECT  1084.22 1533.96 1084.42 1534.68 ;
     END
   END apb_paddr[3]
   PIN apb_paddr[4]
@@ -63,7 +63,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1086.14 1537.74 1086.34 1538.46 ;
+        RECT  1083.26 1533.96 1083.46 1534.68 ;
     END
   END apb_paddr[4]
   PIN apb_paddr[5]
@@ -71,7 +71,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1085.18 1537.74 1085.38 1538.46 ;
+        RECT  1082.3 1533.96 1082.5 1534.68 ;
     END
   END apb_paddr[5]
   PIN apb_paddr[6]
@@ -79,7 +79,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1084.22 1537.74 1084.42 1538.46 ;
+        RECT  1081.34 1533.96 1081.54 1534.68 ;
     END
   END apb_paddr[6]
   PIN apb_paddr[7]
@@ -87,7 +87,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1083.26 1537.74 1083.46 1538.46 ;
+        RECT  1080.38 1533.96 1080.58 1534.68 ;
     END
   END apb_paddr[7]
   PIN apb_paddr[8]
@@ -95,7 +95,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1082.3 1537.74 1082.5 1538.46 ;
+        RECT  1079.42 1533.96 1079.62 1534.68 ;
     END
   END apb_paddr[8]
   PIN apb_paddr[9]
@@ -103,7 +103,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1081.34 1537.74 1081.54 1538.46 ;
+        RECT  1078.46 1533.96 1078.66 1534.68 ;
     END
   END apb_paddr[9]
   PIN apb_penable
@@ -111,7 +111,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1280.06 1537.74 1280.26 1538.46 ;
+        RECT  1277.18 1533.96 1277.38 1534.68 ;
     END
   END apb_penable
   PIN apb_prdata[0]
@@ -119,7 +119,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1158.14 1537.74 1158.34 1538.46 ;
+        RECT  1155.26 1533.96 1155.46 1534.68 ;
     END
   END apb_prdata[0]
   PIN apb_prdata[10]
@@ -127,7 +127,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1090.94 1537.74 1091.14 1538.46 ;
+        RECT  1088.06 1533.96 1088.26 1534.68 ;
     END
   END apb_prdata[10]
   PIN apb_prdata[11]
@@ -135,7 +135,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1091.9 1537.74 1092.1 1538.46 ;
+        RECT  1089.02 1533.96 1089.22 1534.68 ;
     END
   END apb_prdata[11]
   PIN apb_prdata[12]
@@ -143,7 +143,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1092.86 1537.74 1093.06 1538.46 ;
+        RECT  1089.98 1533.96 1090.18 1534.68 ;
     END
   END apb_prdata[12]
   PIN apb_prdata[13]
@@ -151,7 +151,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1093.82 1537.74 1094.02 1538.46 ;
+        RECT  1090.94 1533.96 1091.14 1534.68 ;
     END
   END apb_prdata[13]
   PIN apb_prdata[14]
@@ -159,7 +159,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1094.78 1537.74 1094.98 1538.46 ;
+        RECT  1091.9 1533.96 1092.1 1534.68 ;
     END
   END apb_prdata[14]
   PIN apb_prdata[15]
@@ -167,7 +167,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1095.74 1537.74 1095.94 1538.46 ;
+        RECT  1092.86 1533.96 1093.06 1534.68 ;
     END
   END apb_prdata[15]
   PIN apb_prdata[16]
@@ -175,7 +175,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1096.7 1537.74 1096.9 1538.46 ;
+        RECT  1093.82 1533.96 1094.02 1534.68 ;
     END
   END apb_prdata[16]
   PIN apb_prdata[17]
@@ -183,7 +183,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1097.66 1537.74 1097.86 1538.46 ;
+        RECT  1094.78 1533.96 1094.98 1534.68 ;
     END
   END apb_prdata[17]
   PIN apb_prdata[18]
@@ -191,7 +191,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1098.62 1537.74 1098.82 1538.46 ;
+        RECT  1095.74 1533.96 1095.94 1534.68 ;
     END
   END apb_prdata[18]
   PIN apb_prdata[19]
@@ -199,7 +199,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1099.58 1537.74 1099.78 1538.46 ;
+        RECT  1096.7 1533.96 1096.9 1534.68 ;
     END
   END apb_prdata[19]
   PIN apb_prdata[1]
@@ -207,7 +207,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1100.54 1537.74 1100.74 1538.46 ;
+        RECT  1097.66 1533.96 1097.86 1534.68 ;
     END
   END apb_prdata[1]
   PIN apb_prdata[20]
@@ -215,7 +215,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1101.5 1537.74 1101.7 1538.46 ;
+        RECT  1098.62 1533.96 1098.82 1534.68 ;
     END
   END apb_prdata[20]
   PIN apb_prdata[21]
@@ -223,7 +223,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1102.46 1537.74 1102.66 1538.46 ;
+        RECT  1099.58 1533.96 1099.78 1534.68 ;
     END
   END apb_prdata[21]
   PIN apb_prdata[22]
@@ -231,7 +231,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1103.42 1537.74 1103.62 1538.46 ;
+        RECT  1100.54 1533.96 1100.74 1534.68 ;
     END
   END apb_prdata[22]
   PIN apb_prdata[23]
@@ -239,7 +239,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1104.38 1537.74 1104.58 1538.46 ;
+        RECT  1101.5 1533.96 1101.7 1534.68 ;
     END
   END apb_prdata[23]
   PIN apb_prdata[24]
@@ -247,7 +247,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1105.34 1537.74 1105.54 1538.46 ;
+        RECT  1102.46 1533.96 1102.66 1534.68 ;
     END
   END apb_prdata[24]
   PIN apb_prdata[25]
@@ -255,7 +255,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1106.3 1537.74 1106.5 1538.46 ;
+        RECT  1103.42 1533.96 1103.62 1534.68 ;
     END
   END apb_prdata[25]
   PIN apb_prdata[26]
@@ -263,7 +263,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1107.26 1537.74 1107.46 1538.46 ;
+        RECT  1104.38 1533.96 1104.58 1534.68 ;
     END
   END apb_prdata[26]
   PIN apb_prdata[27]
@@ -271,7 +271,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1108.22 1537.74 1108.42 1538.46 ;
+        RECT  1105.34 1533.96 1105.54 1534.68 ;
     END
   END apb_prdata[27]
   PIN apb_prdata[28]
@@ -279,7 +279,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1109.18 1537.74 1109.38 1538.46 ;
+        RECT  1106.3 1533.96 1106.5 1534.68 ;
     END
   END apb_prdata[28]
   PIN apb_prdata[29]
@@ -287,7 +287,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1110.14 1537.74 1110.34 1538.46 ;
+        RECT  1107.26 1533.96 1107.46 1534.68 ;
     END
   END apb_prdata[29]
   PIN apb_prdata[2]
@@ -295,7 +295,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1111.1 1537.74 1111.3 1538.46 ;
+        RECT  1108.22 1533.96 1108.42 1534.68 ;
     END
   END apb_prdata[2]
   PIN apb_prdata[30]
@@ -303,7 +303,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1112.06 1537.74 1112.26 1538.46 ;
+        RECT  1109.18 1533.96 1109.38 1534.68 ;
     END
   END apb_prdata[30]
   PIN apb_prdata[31]
@@ -311,7 +311,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1113.02 1537.74 1113.22 1538.46 ;
+        RECT  1110.14 1533.96 1110.34 1534.68 ;
     END
   END apb_prdata[31]
   PIN apb_prdata[3]
@@ -319,7 +319,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1113.98 1537.74 1114.18 1538.46 ;
+        RECT  1111.1 1533.96 1111.3 1534.68 ;
     END
   END apb_prdata[3]
   PIN apb_prdata[4]
@@ -327,7 +327,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1114.94 1537.74 1115.14 1538.46 ;
+        RECT  1112.06 1533.96 1112.26 1534.68 ;
     END
   END apb_prdata[4]
   PIN apb_prdata[5]
@@ -335,7 +335,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1115.9 1537.74 1116.1 1538.46 ;
+        RECT  1113.02 1533.96 1113.22 1534.68 ;
     END
   END apb_prdata[5]
   PIN apb_prdata[6]
@@ -343,7 +343,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1116.86 1537.74 1117.06 1538.46 ;
+        RECT  1113.98 1533.96 1114.18 1534.68 ;
     END
   END apb_prdata[6]
   PIN apb_prdata[7]
@@ -351,7 +351,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1117.82 1537.74 1118.02 1538.46 ;
+        RECT  1114.94 1533.96 1115.14 1534.68 ;
     END
   END apb_prdata[7]
   PIN apb_prdata[8]
@@ -359,7 +359,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1118.78 1537.74 1118.98 1538.46 ;
+        RECT  1115.9 1533.96 1116.1 1534.68 ;
     END
   END apb_prdata[8]
   PIN apb_prdata[9]
@@ -367,7 +367,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1119.74 1537.74 1119.94 1538.46 ;
+        RECT  1116.86 1533.96 1117.06 1534.68 ;
     END
   END apb_prdata[9]
   PIN apb_pready
@@ -375,7 +375,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1120.7 1537.74 1120.9 1538.46 ;
+        RECT  1117.82 1533.96 1118.02 1534.68 ;
     END
   END apb_pready
   PIN apb_psel
@@ -383,7 +383,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1121.66 1537.74 1121.86 1538.46 ;
+        RECT  1118.78 1533.96 1118.98 1534.68 ;
     END
   END apb_psel
   PIN apb_pslverr
@@ -391,7 +391,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1122.62 1537.74 1122.82 1538.46 ;
+        RECT  1119.74 1533.96 1119.94 1534.68 ;
     END
   END apb_pslverr
   PIN apb_pwdata[0]
@@ -399,7 +399,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1123.58 1537.74 1123.78 1538.46 ;
+        RECT  1120.7 1533.96 1120.9 1534.68 ;
     END
   END apb_pwdata[0]
   PIN apb_pwdata[10]
@@ -407,7 +407,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1124.54 1537.74 1124.74 1538.46 ;
+        RECT  1121.66 1533.96 1121.86 1534.68 ;
     END
   END apb_pwdata[10]
   PIN apb_pwdata[11]
@@ -415,7 +415,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1125.5 1537.74 1125.7 1538.46 ;
+        RECT  1122.62 1533.96 1122.82 1534.68 ;
     END
   END apb_pwdata[11]
   PIN apb_pwdata[12]
@@ -423,7 +423,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1126.46 1537.74 1126.66 1538.46 ;
+        RECT  1123.58 1533.96 1123.78 1534.68 ;
     END
   END apb_pwdata[12]
   PIN apb_pwdata[13]
@@ -431,7 +431,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1127.42 1537.74 1127.62 1538.46 ;
+        RECT  1124.54 1533.96 1124.74 1534.68 ;
     END
   END apb_pwdata[13]
   PIN apb_pwdata[14]
@@ -439,7 +439,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1128.38 1537.74 1128.58 1538.46 ;
+        RECT  1125.5 1533.96 1125.7 1534.68 ;
     END
   END apb_pwdata[14]
   PIN apb_pwdata[15]
@@ -447,7 +447,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1129.34 1537.74 1129.54 1538.46 ;
+        RECT  1126.46 1533.96 1126.66 1534.68 ;
     END
   END apb_pwdata[15]
   PIN apb_pwdata[16]
@@ -455,7 +455,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1130.3 1537.74 1130.5 1538.46 ;
+        RECT  1127.42 1533.96 1127.62 1534.68 ;
     END
   END apb_pwdata[16]
   PIN apb_pwdata[17]
@@ -463,7 +463,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1131.26 1537.74 1131.46 1538.46 ;
+        RECT  1128.38 1533.96 1128.58 1534.68 ;
     END
   END apb_pwdata[17]
   PIN apb_pwdata[18]
@@ -471,7 +471,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1132.22 1537.74 1132.42 1538.46 ;
+        RECT  1129.34 1533.96 1129.54 1534.68 ;
     END
   END apb_pwdata[18]
   PIN apb_pwdata[19]
@@ -479,7 +479,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1133.18 1537.74 1133.38 1538.46 ;
+        RECT  1130.3 1533.96 1130.5 1534.68 ;
     END
   END apb_pwdata[19]
   PIN apb_pwdata[1]
@@ -487,7 +487,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1134.14 1537.74 1134.34 1538.46 ;
+        RECT  1131.26 1533.96 1131.46 1534.68 ;
     END
   END apb_pwdata[1]
   PIN apb_pwdata[20]
@@ -495,7 +495,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1135.1 1537.74 1135.3 1538.46 ;
+        RECT  1132.22 1533.96 1132.42 1534.68 ;
     END
   END apb_pwdata[20]
   PIN apb_pwdata[21]
@@ -503,7 +503,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1136.06 1537.74 1136.26 1538.46 ;
+        RECT  1133.18 1533.96 1133.38 1534.68 ;
     END
   END apb_pwdata[21]
   PIN apb_pwdata[22]
@@ -511,7 +511,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1137.02 1537.74 1137.22 1538.46 ;
+        RECT  1134.14 1533.96 1134.34 1534.68 ;
     END
   END apb_pwdata[22]
   PIN apb_pwdata[23]
@@ -519,7 +519,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1137.98 1537.74 1138.18 1538.46 ;
+        RECT  1135.1 1533.96 1135.3 1534.68 ;
     END
   END apb_pwdata[23]
   PIN apb_pwdata[24]
@@ -527,7 +527,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1138.94 1537.74 1139.14 1538.46 ;
+        RECT  1136.06 1533.96 1136.26 1534.68 ;
     END
   END apb_pwdata[24]
   PIN apb_pwdata[25]
@@ -535,7 +535,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1139.9 1537.74 1140.1 1538.46 ;
+        RECT  1137.02 1533.96 1137.22 1534.68 ;
     END
   END apb_pwdata[25]
   PIN apb_pwdata[26]
@@ -543,7 +543,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1140.86 1537.74 1141.06 1538.46 ;
+        RECT  1137.98 1533.96 1138.18 1534.68 ;
     END
   END apb_pwdata[26]
   PIN apb_pwdata[27]
@@ -551,7 +551,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1141.82 1537.74 1142.02 1538.46 ;
+        RECT  1138.94 1533.96 1139.14 1534.68 ;
     END
   END apb_pwdata[27]
   PIN apb_pwdata[28]
@@ -559,7 +559,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1142.78 1537.74 1142.98 1538.46 ;
+        RECT  1139.9 1533.96 1140.1 1534.68 ;
     END
   END apb_pwdata[28]
   PIN apb_pwdata[29]
@@ -567,7 +567,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1143.74 1537.74 1143.94 1538.46 ;
+        RECT  1140.86 1533.96 1141.06 1534.68 ;
     END
   END apb_pwdata[29]
   PIN apb_pwdata[2]
@@ -575,7 +575,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1144.7 1537.74 1144.9 1538.46 ;
+        RECT  1141.82 1533.96 1142.02 1534.68 ;
     END
   END apb_pwdata[2]
   PIN apb_pwdata[30]
@@ -583,7 +583,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1145.66 1537.74 1145.86 1538.46 ;
+        RECT  1142.78 1533.96 1142.98 1534.68 ;
     END
   END apb_pwdata[30]
   PIN apb_pwdata[31]
@@ -591,7 +591,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1146.62 1537.74 1146.82 1538.46 ;
+        RECT  1143.74 1533.96 1143.94 1534.68 ;
     END
   END apb_pwdata[31]
   PIN apb_pwdata[3]
@@ -599,7 +599,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1147.58 1537.74 1147.78 1538.46 ;
+        RECT  1144.7 1533.96 1144.9 1534.68 ;
     END
   END apb_pwdata[3]
   PIN apb_pwdata[4]
@@ -607,7 +607,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1148.54 1537.74 1148.74 1538.46 ;
+        RECT  1145.66 1533.96 1145.86 1534.68 ;
     END
   END apb_pwdata[4]
   PIN apb_pwdata[5]
@@ -615,7 +615,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1149.5 1537.74 1149.7 1538.46 ;
+        RECT  1146.62 1533.96 1146.82 1534.68 ;
     END
   END apb_pwdata[5]
   PIN apb_pwdata[6]
@@ -623,7 +623,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1150.46 1537.74 1150.66 1538.46 ;
+        RECT  1147.58 1533.96 1147.78 1534.68 ;
     END
   END apb_pwdata[6]
   PIN apb_pwdata[7]
@@ -631,7 +631,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1151.42 1537.74 1151.62 1538.46 ;
+        RECT  1148.54 1533.96 1148.74 1534.68 ;
     END
   END apb_pwdata[7]
   PIN apb_pwdata[8]
@@ -639,7 +639,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1152.38 1537.74 1152.58 1538.46 ;
+        RECT  1149.5 1533.96 1149.7 1534.68 ;
     END
   END apb_pwdata[8]
   PIN apb_pwdata[9]
@@ -647,7 +647,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1153.34 1537.74 1153.54 1538.46 ;
+        RECT  1150.46 1533.96 1150.66 1534.68 ;
     END
   END apb_pwdata[9]
   PIN apb_pwrite
@@ -655,7 +655,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1154.3 1537.74 1154.5 1538.46 ;
+        RECT  1151.42 1533.96 1151.62 1534.68 ;
     END
   END apb_pwrite
   PIN clk_core
@@ -663,7 +663,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1075.58 1537.74 1075.78 1538.46 ;
+        RECT  1075.58 1533.96 1075.78 1534.68 ;
     END
   END clk_core
   PIN irq
@@ -671,7 +671,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1155.26 1537.74 1155.46 1538.46 ;
+        RECT  1152.38 1533.96 1152.58 1534.68 ;
     END
   END irq
   PIN mii_rx_clk
@@ -679,7 +679,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1017.98 1537.74 1018.18 1538.46 ;
+        RECT  1015.1 1533.96 1015.3 1534.68 ;
     END
   END mii_rx_clk
   PIN mii_rx_dv
@@ -687,7 +687,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1019.9 1537.74 1020.1 1538.46 ;
+        RECT  1017.02 1533.96 1017.22 1534.68 ;
     END
   END mii_rx_dv
   PIN mii_rx_er
@@ -695,7 +695,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1017.02 1537.74 1017.22 1538.46 ;
+        RECT  1014.14 1533.96 1014.34 1534.68 ;
     END
   END mii_rx_er
   PIN mii_rxd[0]
@@ -703,7 +703,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1028.54 1537.74 1028.74 1538.46 ;
+        RECT  1025.66 1533.96 1025.86 1534.68 ;
     END
   END mii_rxd[0]
   PIN mii_rxd[1]
@@ -711,7 +711,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1027.58 1537.74 1027.78 1538.46 ;
+        RECT  1024.7 1533.96 1024.9 1534.68 ;
     END
   END mii_rxd[1]
   PIN mii_rxd[2]
@@ -719,7 +719,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1022.78 1537.74 1022.98 1538.46 ;
+        RECT  1019.9 1533.96 1020.1 1534.68 ;
     END
   END mii_rxd[2]
   PIN mii_rxd[3]
@@ -727,7 +727,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1018.94 1537.74 1019.14 1538.46 ;
+        RECT  1016.06 1533.96 1016.26 1534.68 ;
     END
   END mii_rxd[3]
   PIN mii_tx_clk
@@ -735,7 +735,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1029.5 1537.74 1029.7 1538.46 ;
+        RECT  1026.62 1533.96 1026.82 1534.68 ;
     END
   END mii_tx_clk
   PIN mii_tx_en
@@ -743,7 +743,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1021.82 1537.74 1022.02 1538.46 ;
+        RECT  1018.94 1533.96 1019.14 1534.68 ;
     END
   END mii_tx_en
   PIN mii_tx_er
@@ -751,7 +751,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1023.74 1537.74 1023.94 1538.46 ;
+        RECT  1020.86 1533.96 1021.06 1534.68 ;
     END
   END mii_tx_er
   PIN mii_txd[0]
@@ -759,7 +759,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1025.66 1537.74 1025.86 1538.46 ;
+        RECT  1022.78 1533.96 1022.98 1534.68 ;
     END
   END mii_txd[0]
   PIN mii_txd[1]
@@ -767,7 +767,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1020.86 1537.74 1021.06 1538.46 ;
+        RECT  1017.98 1533.96 1018.18 1534.68 ;
     END
   END mii_txd[1]
   PIN mii_txd[2]
@@ -775,7 +775,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1024.7 1537.74 1024.9 1538.46 ;
+        RECT  1021.82 1533.96 1022.02 1534.68 ;
     END
   END mii_txd[2]
   PIN mii_txd[3]
@@ -783,7 +783,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1026.62 1537.74 1026.82 1538.46 ;
+        RECT  1023.74 1533.96 1023.94 1534.68 ;
     END
   END mii_txd[3]
   PIN pclk
@@ -791,7 +791,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1156.22 1537.74 1156.42 1538.46 ;
+        RECT  1153.34 1533.96 1153.54 1534.68 ;
     END
   END pclk
   PIN por_n
@@ -799,7 +799,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1076.54 1537.74 1076.74 1538.46 ;
+        RECT  1073.66 1533.96 1073.86 1534.68 ;
     END
   END por_n
   PIN presetn
@@ -807,7 +807,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1157.18 1537.74 1157.38 1538.46 ;
+        RECT  1154.3 1533.96 1154.5 1534.68 ;
     END
   END presetn
   PIN rmii_a_crs_dv
@@ -815,7 +815,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 772.28 0.72 772.48 ;
+        RECT  0 770.6 0.72 770.8 ;
     END
   END rmii_a_crs_dv
   PIN rmii_a_ref_clk
@@ -823,7 +823,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 768.92 0.72 769.12 ;
+        RECT  0 767.24 0.72 767.44 ;
     END
   END rmii_a_ref_clk
   PIN rmii_a_rx_er
@@ -831,7 +831,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 767.24 0.72 767.44 ;
+        RECT  0 765.56 0.72 765.76 ;
     END
   END rmii_a_rx_er
   PIN rmii_a_rxd[0]
@@ -839,7 +839,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 770.6 0.72 770.8 ;
+        RECT  0 768.92 0.72 769.12 ;
     END
   END rmii_a_rxd[0]
   PIN rmii_a_rxd[1]
@@ -847,7 +847,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 771.44 0.72 771.64 ;
+        RECT  0 766.4 0.72 766.6 ;
     END
   END rmii_a_rxd[1]
   PIN rmii_a_tx_en
@@ -855,7 +855,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 768.08 0.72 768.28 ;
+        RECT  0 769.76 0.72 769.96 ;
     END
   END rmii_a_tx_en
   PIN rmii_a_txd[0]
@@ -863,7 +863,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 766.4 0.72 766.6 ;
+        RECT  0 768.08 0.72 768.28 ;
     END
   END rmii_a_txd[0]
   PIN rmii_a_txd[1]
@@ -871,7 +871,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  0 769.76 0.72 769.96 ;
+        RECT  0 764.72 0.72 764.92 ;
     END
   END rmii_a_txd[1]
   PIN rmii_b_crs_dv
@@ -879,7 +879,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2153.04 772.28 2153.76 772.48 ;
+        RECT  2147.76 763.88 2148.48 764.08 ;
     END
   END rmii_b_crs_dv
   PIN rmii_b_ref_clk
@@ -887,7 +887,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2153.04 768.92 2153.76 769.12 ;
+        RECT  2147.76 767.24 2148.48 767.44 ;
     END
   END rmii_b_ref_clk
   PIN rmii_b_rx_er
@@ -895,7 +895,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2153.04 768.08 2153.76 768.28 ;
+        RECT  2147.76 768.92 2148.48 769.12 ;
     END
   END rmii_b_rx_er
   PIN rmii_b_rxd[0]
@@ -903,7 +903,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2153.04 769.76 2153.76 769.96 ;
+        RECT  2147.76 765.56 2148.48 765.76 ;
     END
   END rmii_b_rxd[0]
   PIN rmii_b_rxd[1]
@@ -911,7 +911,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2153.04 767.24 2153.76 767.44 ;
+        RECT  2147.76 768.08 2148.48 768.28 ;
     END
   END rmii_b_rxd[1]
   PIN rmii_b_tx_en
@@ -919,7 +919,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2153.04 766.4 2153.76 766.6 ;
+        RECT  2147.76 764.72 2148.48 764.92 ;
     END
   END rmii_b_tx_en
   PIN rmii_b_txd[0]
@@ -927,7 +927,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2153.04 771.44 2153.76 771.64 ;
+        RECT  2147.76 766.4 2148.48 766.6 ;
     END
   END rmii_b_txd[0]
   PIN rmii_b_txd[1]
@@ -935,7 +935,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal3 ;
-        RECT  2153.04 770.6 2153.76 770.8 ;
+        RECT  2147.76 769.76 2148.48 769.96 ;
     END
   END rmii_b_txd[1]
   PIN rst_n
@@ -943,7 +943,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1077.5 1537.74 1077.7 1538.46 ;
+        RECT  1074.62 1533.96 1074.82 1534.68 ;
     END
   END rst_n
   PIN scan_en
@@ -951,7 +951,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1071.74 1537.74 1071.94 1538.46 ;
+        RECT  1068.86 1533.96 1069.06 1534.68 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -959,7 +959,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1070.78 1537.74 1070.98 1538.46 ;
+        RECT  1067.9 1533.96 1068.1 1534.68 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -967,7 +967,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1069.82 1537.74 1070.02 1538.46 ;
+        RECT  1066.94 1533.96 1067.14 1534.68 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -975,7 +975,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1068.86 1537.74 1069.06 1538.46 ;
+        RECT  1065.98 1533.96 1066.18 1534.68 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -983,7 +983,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1067.9 1537.74 1068.1 1538.46 ;
+        RECT  1065.02 1533.96 1065.22 1534.68 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -991,7 +991,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1066.94 1537.74 1067.14 1538.46 ;
+        RECT  1064.06 1533.96 1064.26 1534.68 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -999,7 +999,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1065.98 1537.74 1066.18 1538.46 ;
+        RECT  1063.1 1533.96 1063.3 1534.68 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -1007,7 +1007,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1065.02 1537.74 1065.22 1538.46 ;
+        RECT  1062.14 1533.96 1062.34 1534.68 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1015,7 +1015,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1064.06 1537.74 1064.26 1538.46 ;
+        RECT  1061.18 1533.96 1061.38 1534.68 ;
     END
   END scan_in[7]
   PIN scan_mode
@@ -1023,7 +1023,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1072.7 1537.74 1072.9 1538.46 ;
+        RECT  1069.82 1533.96 1070.02 1534.68 ;
     END
   END scan_mode
   PIN scan_out[0]
@@ -1031,7 +1031,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1063.1 1537.74 1063.3 1538.46 ;
+        RECT  1060.22 1533.96 1060.42 1534.68 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -1039,7 +1039,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1062.14 1537.74 1062.34 1538.46 ;
+        RECT  1059.26 1533.96 1059.46 1534.68 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1047,7 +1047,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1061.18 1537.74 1061.38 1538.46 ;
+        RECT  1058.3 1533.96 1058.5 1534.68 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1055,7 +1055,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1060.22 1537.74 1060.42 1538.46 ;
+        RECT  1057.34 1533.96 1057.54 1534.68 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1063,7 +1063,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1059.26 1537.74 1059.46 1538.46 ;
+        RECT  1056.38 1533.96 1056.58 1534.68 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1071,7 +1071,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1058.3 1537.74 1058.5 1538.46 ;
+        RECT  1055.42 1533.96 1055.62 1534.68 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1079,7 +1079,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1057.34 1537.74 1057.54 1538.46 ;
+        RECT  1054.46 1533.96 1054.66 1534.68 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1087,7 +1087,7 @@ MACRO gabbro_mrp
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1056.38 1537.74 1056.58 1538.46 ;
+        RECT  1053.5 1533.96 1053.7 1534.68 ;
     END
   END scan_out[7]
   PIN VSS
@@ -1095,34 +1095,34 @@ MACRO gabbro_mrp
     USE GROUND ;
     PORT
       LAYER TopMetal1 ;
-        RECT  2067.18 10.71 2073.18 1527.34 ;
-        RECT  1991.58 10.71 1997.58 1527.34 ;
-        RECT  1915.98 10.71 1921.98 1527.34 ;
-        RECT  1840.38 10.71 1846.38 1527.34 ;
-        RECT  1764.78 11.12 1770.78 1527.34 ;
-        RECT  1689.18 11.12 1695.18 1527.34 ;
-        RECT  1613.58 11.12 1619.58 1527.34 ;
-        RECT  1537.98 11.12 1543.98 1527.34 ;
-        RECT  1462.38 11.12 1468.38 1527.34 ;
-        RECT  1386.78 11.12 1392.78 1527.34 ;
-        RECT  1311.18 11.12 1317.18 1527.34 ;
-        RECT  1235.58 11.12 1241.58 1527.34 ;
-        RECT  1159.98 11.12 1165.98 1527.34 ;
-        RECT  1084.38 11.12 1090.38 1527.34 ;
-        RECT  1008.78 11.12 1014.78 1527.34 ;
-        RECT  933.18 11.12 939.18 1527.34 ;
-        RECT  857.58 11.12 863.58 1527.34 ;
-        RECT  781.98 11.12 787.98 1527.34 ;
-        RECT  706.38 11.12 712.38 1527.34 ;
-        RECT  630.78 11.12 636.78 1527.34 ;
-        RECT  555.18 11.12 561.18 1527.34 ;
-        RECT  479.58 11.12 485.58 1527.34 ;
-        RECT  403.98 11.12 409.98 1527.34 ;
-        RECT  328.38 10.71 334.38 1527.34 ;
-        RECT  252.78 10.71 258.78 1527.34 ;
-        RECT  177.18 10.71 183.18 1527.34 ;
-        RECT  101.58 10.71 107.58 1527.34 ;
-        RECT  25.98 10.71 31.98 1527.34 ;
+        RECT  2067.18 10.71 2073.18 1523.56 ;
+        RECT  1991.58 10.71 1997.58 1523.56 ;
+        RECT  1915.98 10.71 1921.98 1523.56 ;
+        RECT  1840.38 10.71 1846.38 1523.56 ;
+        RECT  1764.78 11.12 1770.78 1523.56 ;
+        RECT  1689.18 11.12 1695.18 1523.56 ;
+        RECT  1613.58 11.12 1619.58 1523.56 ;
+        RECT  1537.98 11.12 1543.98 1523.56 ;
+        RECT  1462.38 11.12 1468.38 1523.56 ;
+        RECT  1386.78 11.12 1392.78 1523.56 ;
+        RECT  1311.18 11.12 1317.18 1523.97 ;
+        RECT  1235.58 11.12 1241.58 1523.97 ;
+        RECT  1159.98 11.12 1165.98 1523.97 ;
+        RECT  1084.38 11.12 1090.38 1523.97 ;
+        RECT  1008.78 11.12 1014.78 1523.97 ;
+        RECT  933.18 11.12 939.18 1523.97 ;
+        RECT  857.58 11.12 863.58 1523.97 ;
+        RECT  781.98 11.12 787.98 1523.56 ;
+        RECT  706.38 11.12 712.38 1523.56 ;
+        RECT  630.78 11.12 636.78 1523.56 ;
+        RECT  555.18 11.12 561.18 1523.56 ;
+        RECT  479.58 11.12 485.58 1523.56 ;
+        RECT  403.98 11.12 409.98 1523.56 ;
+        RECT  328.38 10.71 334.38 1523.56 ;
+        RECT  252.78 10.71 258.78 1523.56 ;
+        RECT  177.18 10.71 183.18 1523.56 ;
+        RECT  101.58 10.71 107.58 1523.56 ;
+        RECT  25.98 10.71 31.98 1523.56 ;
     END
   END VSS
   PIN VDD
@@ -1130,49 +1130,49 @@ MACRO gabbro_mrp
     USE POWER ;
     PORT
       LAYER TopMetal1 ;
-        RECT  2104.98 11.12 2110.98 1527.34 ;
-        RECT  2029.38 11.12 2035.38 1527.34 ;
-        RECT  1953.78 11.12 1959.78 1527.34 ;
-        RECT  1878.18 11.12 1884.18 1527.34 ;
-        RECT  1802.58 11.12 1808.58 1527.34 ;
-        RECT  1726.98 11.12 1732.98 1527.34 ;
-        RECT  1651.38 11.12 1657.38 1527.34 ;
-        RECT  1575.78 11.12 1581.78 1527.34 ;
-        RECT  1500.18 11.12 1506.18 1527.34 ;
-        RECT  1424.58 11.12 1430.58 1527.34 ;
-        RECT  1348.98 11.12 1354.98 1527.34 ;
-        RECT  1273.38 11.12 1279.38 1527.75 ;
-        RECT  1197.78 11.12 1203.78 1527.75 ;
-        RECT  1122.18 11.12 1128.18 1527.75 ;
-        RECT  1046.58 11.12 1052.58 1527.75 ;
-        RECT  970.98 11.12 976.98 1527.75 ;
-        RECT  895.38 11.12 901.38 1527.75 ;
-        RECT  819.78 11.12 825.78 1527.34 ;
-        RECT  744.18 11.12 750.18 1527.34 ;
-        RECT  668.58 11.12 674.58 1527.34 ;
-        RECT  592.98 11.12 598.98 1527.34 ;
-        RECT  517.38 11.12 523.38 1527.34 ;
-        RECT  441.78 11.12 447.78 1527.34 ;
-        RECT  366.18 11.12 372.18 1527.34 ;
-        RECT  290.58 11.12 296.58 1527.34 ;
-        RECT  214.98 11.12 220.98 1527.34 ;
-        RECT  139.38 11.12 145.38 1527.34 ;
-        RECT  63.78 11.12 69.78 1527.34 ;
+        RECT  2104.98 11.12 2110.98 1523.56 ;
+        RECT  2029.38 11.12 2035.38 1523.56 ;
+        RECT  1953.78 11.12 1959.78 1523.56 ;
+        RECT  1878.18 11.12 1884.18 1523.56 ;
+        RECT  1802.58 11.12 1808.58 1523.56 ;
+        RECT  1726.98 11.12 1732.98 1523.56 ;
+        RECT  1651.38 11.12 1657.38 1523.56 ;
+        RECT  1575.78 11.12 1581.78 1523.56 ;
+        RECT  1500.18 11.12 1506.18 1523.56 ;
+        RECT  1424.58 11.12 1430.58 1523.56 ;
+        RECT  1348.98 11.12 1354.98 1523.56 ;
+        RECT  1273.38 11.12 1279.38 1523.56 ;
+        RECT  1197.78 11.12 1203.78 1523.56 ;
+        RECT  1122.18 11.12 1128.18 1523.56 ;
+        RECT  1046.58 11.12 1052.58 1523.56 ;
+        RECT  970.98 11.12 976.98 1523.56 ;
+        RECT  895.38 11.12 901.38 1523.56 ;
+        RECT  819.78 11.12 825.78 1523.56 ;
+        RECT  744.18 11.12 750.18 1523.56 ;
+        RECT  668.58 11.12 674.58 1523.56 ;
+        RECT  592.98 11.12 598.98 1523.56 ;
+        RECT  517.38 11.12 523.38 1523.56 ;
+        RECT  441.78 11.12 447.78 1523.56 ;
+        RECT  366.18 11.12 372.18 1523.56 ;
+        RECT  290.58 11.12 296.58 1523.56 ;
+        RECT  214.98 11.12 220.98 1523.56 ;
+        RECT  139.38 11.12 145.38 1523.56 ;
+        RECT  63.78 11.12 69.78 1523.56 ;
     END
   END VDD
   OBS
     LAYER Metal1 ;
-     RECT  0 10.71 2153.76 1538.46 ;
+     RECT  0 10.71 2148.48 1534.68 ;
     LAYER Metal2 ;
-     RECT  0 10.71 2153.76 1538.46 ;
+     RECT  0 10.71 2148.48 1534.68 ;
     LAYER Metal3 ;
-     RECT  0 10.71 2153.76 1538.46 ;
+     RECT  0 10.71 2148.48 1534.68 ;
     LAYER Metal4 ;
-     RECT  0 10.71 2153.76 1538.46 ;
+     RECT  0 10.71 2148.48 1534.68 ;
     LAYER Metal5 ;
-     RECT  0 10.71 2153.76 1538.46 ;
+     RECT  0 10.71 2148.48 1534.68 ;
     LAYER TopMetal1 ;
-     RECT  0 10.71 2153.76 1538.46 ;
+     RECT  0 10.71 2148.48 1534.68 ;
   END
 END gabbro_mrp
 END LIBRARY
