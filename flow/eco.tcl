@@ -154,10 +154,9 @@ proc pad_branch {name clock_pin average target {gate NULL}} {
 
 # Take up to count buffers out of the delay chain ahead of a leaf net
 # The loads of the chain's last buffer go to the buffer's input net, as long
-# as that net is a link of the chain that feeds nothing else, or the buffer
-# drives one load, so that no tree net gains loads. Returns the number of
-# buffers taken out and the name of the buffer that then drives the leaf, or
-# an empty name where the loads now hang on a tree net.
+# as that net is a link of the chain that feeds nothing else, so that no tree
+# net gains loads. Returns the number of buffers taken out and the name of the
+# buffer that then drives the leaf.
 proc shorten_leaf_chain {leaf count} {
   global rewired
   set block [ord::get_db_block]
@@ -170,15 +169,14 @@ proc shorten_leaf_chain {leaf count} {
     set output [[$buffer findITerm X] getNet]
     set input [[$buffer findITerm A] getNet]
     set feeder [$input getFirstOutput]
+    if {$feeder eq "NULL" || ![string match clock_branch_* [[$feeder getInst] getName]] || [llength [$input getITerms]] != 2} {
+      break
+    }
     set loads [list]
     foreach iterm [$output getITerms] {
       if {[$iterm isInputSignal]} {
         lappend loads $iterm
       }
-    }
-    set link [expr {$feeder ne "NULL" && [string match clock_branch_* [[$feeder getInst] getName]] && [llength [$input getITerms]] == 2}]
-    if {!$link && [llength $loads] != 1} {
-      break
     }
     odb::dbInst_destroy $buffer
     foreach iterm $loads {
@@ -187,12 +185,8 @@ proc shorten_leaf_chain {leaf count} {
     }
     odb::dbNet_destroy $output
     lappend rewired $input
-    incr done
-    if {!$link} {
-      set leaf ""
-      break
-    }
     set leaf [[$feeder getInst] getName]
+    incr done
   }
   list $done $leaf
 }
@@ -432,12 +426,10 @@ if {$mode eq "clock"} {
           puts [format "Late %s by %.3f ns: %d buffers of its delay chain taken out" $leaf $late $done]
           incr edits $done
           set late [expr {$late - $done * $balance_step}]
-          set buffer [expr {$head eq "" ? "NULL" : [$block findInst $head]}]
+          set buffer [$block findInst $head]
         }
         if {$late > $balance_tolerance / 2} {
-          if {$buffer eq "NULL"} {
-            puts [format "Late %s by %.3f ns: left on its tree net" $leaf $late]
-          } elseif {[regexp {^sg13g2_buf_} [[$buffer getMaster] getName]]} {
+          if {[regexp {^sg13g2_buf_} [[$buffer getMaster] getName]]} {
             incr edits [earlier_tap $buffer [$buffer findITerm A] [dict get $roots [dict get $domains $name]] $late]
           } else {
             puts [format "Late %s by %.3f ns: no buffer drives the leaf net, left" $leaf $late]
