@@ -49,13 +49,15 @@ An item marked open has not been run yet.
      - Eight cells for both ring ports and two high-queue descriptors per ring port are kept
        for MRP frames. The ring manager makes a frame for a ring port only once the port
        has a free descriptor, so that a frame due on one port does not hold up the other,
-       and a frame that it made waits for its cell.
+       and a frame that it made waits for its cell. A waiting port keeps the topology
+       change frames of up to three ring changes due.
        Ordinary frames are admitted only above that reserve and below 48 cells per egress
        port.
      - Bench run ``test=overload``: a manager with flooding, then three streams of 1,518-byte
        frames, loses no test frame and counts its drops. Bench run ``test=manager``: a ring
        opening behind port A's full high queue, and a closing behind two long frames there,
        at ``MRP_CFG.TEST_MAX`` 1, in which port B's test frames leave with their rounds.
+       ``make check-builder``: ring changes and rounds while one ring port waits.
    * - R4
      - Clearing the dividers with ``rst_n`` cuts a forwarded clock phase to a few ns and then
        stops the clock while the PHYs and the CPU's MAC run on.

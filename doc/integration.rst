@@ -137,33 +137,33 @@ The targets are 2.7 ns for ``clk_core`` and 3.0 ns for the divided clocks
      - Typical (1.2 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``clk_core``, from ``clk_core``
-     - 6,033 registers
-     - 2.431 to 2.983
-     - 1.519 to 1.915
-     - 1.011 to 1.377
+     - 6,036 registers
+     - 2.329 to 2.612
+     - 1.454 to 1.693
+     - 0.976 to 1.172
    * - ``clk_core``, from ``clk_core``
      - 12 SRAM clock pins
-     - 2.451 to 2.688
-     - 1.526 to 1.690
-     - 1.020 to 1.137
+     - 2.087 to 2.653
+     - 1.365 to 1.656
+     - 0.945 to 1.109
    * - ``clk_rmii``, from ``clk_core``
      - 432 registers
-     - 2.804 to 3.085
-     - 1.762 to 1.947
-     - 1.177 to 1.319
+     - 2.638 to 3.015
+     - 1.656 to 1.926
+     - 1.121 to 1.322
    * - ``clk_mii``, from ``clk_core``
      - 222 registers
-     - 2.802 to 2.970
-     - 1.770 to 1.886
-     - 1.193 to 1.289
+     - 2.409 to 2.572
+     - 1.547 to 1.623
+     - 1.047 to 1.104
    * - ``pclk``, from ``pclk``
      - 89 registers
-     - 1.356 to 1.489
-     - 0.859 to 0.926
-     - 0.572 to 0.620
+     - 1.336 to 1.453
+     - 0.844 to 0.905
+     - 0.561 to 0.608
 
-``clk_core`` and ``clk_rmii`` are over their targets at the slow corner, which
-``signoff/pending`` lists.
+``clk_rmii`` is over its target at the slow corner by 15 ps, at the RMII receive registers
+of ports A and B on the west and east edges, which ``signoff/pending`` lists.
 
 The phase of the forwarded clocks after reset is checked by ``make check-clock-phase``, a
 four-state simulation (Icarus) of the RTL, and by ``make check-clock-phase-netlist``, the
@@ -333,9 +333,9 @@ It leaves out:
 ``make handoff-compare`` times the block with its parasitics in one session and the abstract
 with the model in another, at each corner, and fails when a port differs by more than 50 ps,
 the hold uncertainty of the ``func`` mode.
-On the current layout the largest difference of one port was 35 ps at the slow corner
-(clock to output at ``rmii_b_txd[0]``), 18 ps at the typical corner (the same port) and 9 ps
-at the fast corner (scan clock to output at ``scan_out[6]``), the model being later each
+On the current layout the largest difference of one port was 36 ps at the slow corner
+(clock to output at ``rmii_b_txd[1]``), 20 ps at the typical corner (the same port) and 8 ps
+at the fast corner (scan clock to output at ``scan_out[3]``), the model being later each
 time.
 
 Power
@@ -360,30 +360,28 @@ clock gates, the scan clock multiplexers and the switching of the clock nets.
      - SRAMs (mW)
    * - Full load (``test=workload``)
      - 81,855 to 1,634,175 (155,232 cycles)
-     - 30.96
-     - 18.25
-     - 58.9%
+     - 29.41
+     - 16.79
+     - 57.1%
      - 0.076
    * - Idle (``test=idle``)
      - 921,335 to 2,921,335 (200,000 cycles)
-     - 4.58
-     - 3.99
-     - 87.0%
+     - 4.39
+     - 3.80
+     - 86.4%
      - 0.004
 
-Idle is 14.8% of full load, against a limit of 15%, on the current layout (13.7% in release
+Idle is 14.9% of full load, against a limit of 15%, on the current layout (13.7% in release
 1.1, 14.9% in release 1.0).
 
 Open items
 ----------
 
-The current layout is not signed off. Its die is 3,313,470 um2 against the 3,300,000 um2 of
-the outline that the specification fixed at RTL freeze, and every other check of the sign-off
-command passed on it (run record "Defect mends and a new layout").
-The outline that the specification fixes is 2,148.48 um by 1,534.68 um, so the die and the
-pin positions in the table above will change with a layout that meets it.
+The current layout passed the sign-off command (run 40 of run record "The frozen outline,
+capped clock balancing and the ring manager's waiting frames"), and ``clk_rmii`` misses its
+insertion target by 15 ps, as above.
 The views in ``views/`` are those of the current layout.
-Release 1.1 (commit ba4de2e) is the last signed-off layout (run record "Release 1.1").
+Release 1.1 (commit ba4de2e) is the last release (run record "Release 1.1").
 The MII inputs' minimum delay of 0 ns after ``mii_tx_clk`` at the port is a budget that the
 chip must keep. The ECO's last pass delays the host MAC's input registers so that they meet
 hold with that budget and no more.

@@ -34,3 +34,7 @@ run,record,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 33,22_release_1_1.rst,signoff,0.249,0.000,0.052,0,0,871863,release 1.1 (commit ba4de2e) with the locked limits beside it: SIGNOFF PASS with 30 passed and lock passing; make checks 23 of 23 beside it; 11_eco.odb the same as at 061bdd0
 34,23_defect_mends.rst,signoff,,,-0.066,0,,,commit b88bd8e (four RTL mends; shift times scan_en; SRAM taps within 0.55 ns of the latest clk_core register): sign-off failed slack on hold at mii_txd[2] (-0.052 slow and -0.066 fast); setup not recorded and DRC not reached because the run was stopped for the next
 35,23_defect_mends.rst,signoff,0.252,0.000,0.073,0,0,880615,ports pass of commit 3b012c4 on the closing database of run 34 (11 delay cells at the host MAC's inputs): SIGNOFF FAIL with 29 passed and goals failed on die_area_um2 3313470 against 3300000; make checks failed check-clocks on insertion (clk_core 2.983 ns and clk_rmii 3.085 ns at slow); idle power 14.8% of full load
+36,24_outline_and_insertion.rst,eco,,,,,not run,,trial of the first capped clock pass on the routed database of run 35: taps placed at the gates lengthened trunk nets (one from 0.46 to 0.73 pF) and the pass was changed; no later pass run
+37,24_outline_and_insertion.rst,eco,0.086,0.000,0.245,0,,,commit 8d33c13 (RTL of 3575f97; outline fixed at 2148.48 by 1534.68 um; clock pass of 840d9f3) to routing (figures after routing): make check-clocks passed with clk_core 2.679 ns against 2.7; the ports pass stopped on return outside a proc; no sign-off run
+38,24_outline_and_insertion.rst,signoff,0.214,0.000,0.108,0,0,878610,make signoff at 9136399 with the ECO of 28b9f39: SIGNOFF FAIL on electrical (slew 2.378 ns at u_fbuf.u_bank1.u_mem/A_DIN[24] from an sg13g2_buf_1 that the closing pass inserted) and rebuilt (views of the previous layout) and goals (the die area's pending row with nothing under it); checks not judged
+39,24_outline_and_insertion.rst,signoff,,,,0,not run,,make signoff at 7de26a7 with the ECO of d2b4239: sign-off with committed views failed clocks on slew (178.92 ps at typical at scan_lockup_4_4/GATE_N; 5 of 6781 pins) after the clock pass took out the delay buffers of the edge RMII receive registers; sign-off and checks stopped for the next run

@@ -17,54 +17,54 @@ the egress queues in the east strip, the bridges in the band between the ways an
 and the APB bridge, registers and statistics in the north centre.
 `runs/clock_nets.png` shows the routed clock nets by layer (`make clock-picture`).
 
-**Status: not signed off.** The current layout, of the RTL with four defects mended, passes
-every check of the sign-off command but one: its die is 3,313,470 um2 against the
-3,300,000 um2 that the specification fixes at RTL freeze, because the floorplan sized the die
-from the grown netlist. `signoff run` on the build gave `SIGNOFF FAIL` with 29 passed and
-`goals` failed on that figure alone, which now stands in `signoff/pending`.
-`make checks` on the same build passed 25 of 27. `check-clocks` fails on insertion (see "Open
-items"). `check-clocks-bad` failed because it took the verdict of the registers' row, which the
-insertion miss sets, as that of their skew. It now reads their skew alone, and passed on the
-same build.
-The run is run record "Defect mends and a new layout". It is not one uninterrupted
-`make signoff`: the stages ran by make in a clone of commit b88bd8e, and the ECO's last pass,
-added after that run's sign-off found a hold miss at the MII inputs, ran by hand on its
-closing pass's database with the flow of commit 3b012c4.
+**Status: passes the sign-off command, with one target missed.** `signoff run` on
+the current layout gave `SIGNOFF PASS` with 30 checks passed, the limits of the locked copy
+beside it, in run record "The frozen outline, capped clock balancing and the ring manager's
+waiting frames" (run 40). The layout takes the outline that the specification fixed at RTL
+freeze, and its RTL has the defects of the previous layout mended.
+`make checks` on the same build passed 28 of 29 and failed `check-clocks` on `clk_rmii`
+insertion, 3.015 ns against 3.0 ns, which `signoff/pending` lists (see "Open items").
+The run is not one uninterrupted `make signoff`: `make signoff` from a clean clone of commit
+7de26a7 (run 39) built every stage, and its ECO, views and sign-off were then redone on that
+build with the flow of commit df96e03 (`make eco`, `make handoff`, `make handoff-commit`, then
+the sign-off command and `make checks` side by side as `make signoff` runs them). The stages
+up to the final stage had the same inputs in both.
 
-Release 1.1 (commit ba4de2e) is the last layout that was signed off, with *Gabbro-MRP
-release 1.1* as its notes, and release 1.0 (commit 4570e20) was not signed off.
+Release 1.1 (commit ba4de2e) is the last release, with *Gabbro-MRP release 1.1* as its
+notes. The current layout was not run with `--release`.
 
 The RTL is frozen. An RTL change needs a reason from a report, a review finding or a failing
 test, named in its commit.
 
 ## Targets and results
 
-Every figure is from the current layout, run record "Defect mends and a new layout".
+Every figure is from the current layout, run 40 of run record "The frozen outline, capped
+clock balancing and the ring manager's waiting frames".
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, both modes | slack at least 0 | +0.252 ns | slack check |
-| Hold, slow and fast corners, both modes | slack at least 0 | +0.073 ns | slack check |
-| Insertion delay, `clk_core` | 2.7 ns | latest register 2.983 ns in func and in shift at the slow corner, **missed** (pending) | `make check-clocks` |
-| Insertion delay, divided clocks | 3.0 ns | 3.085 ns on `clk_rmii`, **missed** (pending), 2.970 ns on `clk_mii` at slow | `make check-clocks` |
-| Skew within each domain | 0.6 ns | `clk_core` with its 12 SRAM clock pins 0.553 / 0.397 / 0.366 ns (slow / typical / fast) in func and in shift; divided and `pclk` at most 0.281 ns | `make check-clocks` |
-| Skew at crossing flip-flops | 0.6 ns | at most 0.222 ns to `clk_rmii` and 0.193 ns to `clk_mii` in func, 0.297 ns in shift | `make check-clocks` |
-| Clock pin slew at the typical corner | 150 ps | 92 ps at most, on every register clock pin in both modes | clocks check |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, both modes | slack at least 0 | +0.214 ns | slack check |
+| Hold, slow and fast corners, both modes | slack at least 0 | +0.107 ns | slack check |
+| Insertion delay, `clk_core` | 2.7 ns | latest register 2.612 ns in func and 2.661 ns in shift at the slow corner | `make check-clocks` |
+| Insertion delay, divided clocks | 3.0 ns | 3.015 ns on `clk_rmii`, **missed** (pending), 2.572 ns on `clk_mii` at slow | `make check-clocks` |
+| Skew within each domain | 0.6 ns | `clk_core` with its 12 SRAM clock pins 0.566 / 0.329 / 0.227 ns (slow / typical / fast) in func and 0.574 / 0.352 / 0.240 ns in shift; divided and `pclk` at most 0.377 ns | `make check-clocks` |
+| Skew at crossing flip-flops | 0.6 ns | at most 0.353 ns to `clk_rmii` and 0.138 ns to `clk_mii` in func, 0.301 ns in shift | `make check-clocks` |
+| Clock pin slew at the typical corner | 150 ps | 67 ps at most, on every register clock pin in both modes | clocks check |
 | Slew and capacitance | Liberty limits | met at every corner in both modes | electrical check |
 | Antennas | none | none | antenna check |
-| Aspect ratio | 1.4:1 | 2153.76 um by 1538.46 um (1.400) | `make floorplan` |
-| Die area | 3,300,000 um2, fixed at RTL freeze | 3,313,470 um2, **missed** (pending) | goals check |
-| Starting utilization | 54% | 53.9% | `make scan` |
+| Aspect ratio | 1.4:1 | 2148.48 um by 1534.68 um (1.400) | `make floorplan` |
+| Die area | 3,300,000 um2, fixed at RTL freeze | 3,297,229 um2 | goals check |
+| Starting utilization | 54% | 54.4% in the fixed outline | `make scan` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing on TopMetal2 | routing check, `make check-topmetal2` |
 | Static IR drop per rail | 3% | passed, fed at the chip's TopMetal2 crossings | IR check |
-| Idle standard-cell power | 15% of full load | 14.8% (4.580 of 30.961 mW) | `make check-power` |
+| Idle standard-cell power | 15% of full load | 14.9% (4.393 of 29.408 mW) | `make check-power` |
 | Line rate, three ports at once, 64-byte frames | 100% | 100% | bench `test=workload` |
 | Forwarding decision without contention | 10 cycles | 6 | bench `test=latency` |
 | Flush of the dynamic entries | 1,040 cycles | 530 | bench `test=flush` |
-| Cells, buffers and ties aside | about 31,000 | 31,400 at `QUEUE_DEPTH` 21 | size check |
+| Cells, buffers and ties aside | about 31,000 | 31,225 at `QUEUE_DEPTH` 21 | size check |
 | DRC and LVS with the kit's decks | clean | clean | DRC and LVS checks |
 | Scan chains | 8, balanced | 8 of 844 or 845 cells, 25 lockup latches | `make stitch`, `make check-scan`, `make check-scan-final` |
-| Coverage of lines and branches | 90% | 99.1% of lines, 98.4% of branches | coverage check |
+| Coverage of lines and branches | 90% | 99.2% of lines, 98.4% of branches | coverage check |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, and 19 of 20 in control (default draw) | mutants check |
 
 The sign-off command ran with `--record` on the hand-off of that layout, and
@@ -77,29 +77,33 @@ skew of `clk_core` counts its 12 SRAM clock pins.
 
 ## Open items
 
-Two rows stand in `signoff/pending`:
+One row stands in `signoff/pending`:
 
-- The die area, 3,313,470 um2 against 3,300,000 um2, as above. The floorplan needs the
-  frozen outline, at about 54.6% starting utilization, and a new layout.
-- `make check-clocks` fails on insertion at the slow corner: 2.983 ns on `clk_core` against
-  2.7 ns and 3.085 ns on `clk_rmii` against 3.0 ns. The routed tree spread the `clk_core`
-  branches over 0.88 ns, and the ECO's clock pass brought every gated branch up to the
-  latest (a target of 2.672 ns for the core branches). Skew meets its limits.
+- `make check-clocks` fails on `clk_rmii` insertion at the slow corner, 3.015 ns against
+  3.0 ns. The latest sinks are the RMII receive registers of ports A and B and one lockup
+  latch, ungated `clk_rmii` sinks at the die's west and east edges, which their tree net
+  reaches over about 1 mm of wire. Taking out their delay buffers took them under the target
+  but broke the 150 ps clock pin slew limit of the sign-off command (run 39). The cause lies
+  in the tree stage's structure for those edge registers, which this layout does not change.
 
 These pass, or no check reads them:
 
+- Thin margins: idle power at 14.9% of full load against 15%, and `clk_core` skew with its
+  SRAM clock pins at 0.574 ns in shift at the slow corner against 0.6 ns.
 - A client drops a third MRP frame that arrives for one egress port before the port frees a
-  high-queue descriptor, as the interface specification's "Admission" states.
-- Thin margins: idle power at 14.8% of full load against 15%, and hold of 0.056 ns from
-  `mii_tx_clk` to `clk_mii` at the fast corner after the ECO's delay cells.
-- Clock tree buffers on the upper `clk_core` trunk see slow edges: up to 0.734 ns at a buffer
-  input at the typical corner (`make check-clocks`, tree slew rows), against 0.428 ns in
-  release 1.1. Register clock pins see at most 92 ps.
+  high-queue descriptor, and a ring port that waits for a descriptor keeps the topology change
+  frames of up to three ring changes and one test frame for the rounds meanwhile, as the
+  interface specification's "Admission" states.
+- When `CTRL.ROLE` changes from client to manager while a client MRP frame for a ring port is
+  being admitted, the manager's first frame for that port can wait in the frame buffer for a
+  descriptor and hold the other port's frame behind it for up to one frame time of that port.
+  This was found by reading the RTL and was not simulated.
+- With `CTRL.PORT_EN` clear on both ring ports, the manager's sequence number does not
+  advance over the rounds that send nothing.
 - Mutant 94 of the control draw survives the bench. `make formal-word3` proves that the term
   can't matter (*Gabbro-MRP design review*, "Word 3 hand-over").
-- `make probes` measured clock tree slew, the ECO's global route overflow and the MAC halves'
-  placement on the layout of release 1.1 (*Gabbro-MRP release 1.1*, "Open items"), and was not
-  run on the current layout.
+- `make probes` was not run on the current layout. Its figures from release 1.1 are in
+  *Gabbro-MRP release 1.1*, "Open items".
 - Density was not checked, since the block has no fill.
 
 ## Using it
@@ -126,8 +130,7 @@ The main make targets are:
 | `make probes` | Figures that no check judges on the final layout: clock tree slew by cell kind, the registers behind the clock margins, the ECO's global route overflow, the MAC halves' placement and the balance chains' idle power, under `build/probes` |
 | `make picture`, `make clock-picture` | The pictures of the final layout in `runs/` |
 
-`.ci/run` runs everything that CI runs, in about 10 minutes on the project's machine (18 minutes
-beside a layout run).
+`.ci/run` runs everything that CI runs, in about 7 minutes on the project's machine.
 A stage reruns only when the content of its inputs changes, and `THREADS` pins the thread
 count (4 by default).
 
