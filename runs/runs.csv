@@ -38,3 +38,4 @@ run,record,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 37,24_outline_and_insertion.rst,eco,0.086,0.000,0.245,0,,,commit 8d33c13 (RTL of 3575f97; outline fixed at 2148.48 by 1534.68 um; clock pass of 840d9f3) to routing (figures after routing): make check-clocks passed with clk_core 2.679 ns against 2.7; the ports pass stopped on return outside a proc; no sign-off run
 38,24_outline_and_insertion.rst,signoff,0.214,0.000,0.108,0,0,878610,make signoff at 9136399 with the ECO of 28b9f39: SIGNOFF FAIL on electrical (slew 2.378 ns at u_fbuf.u_bank1.u_mem/A_DIN[24] from an sg13g2_buf_1 that the closing pass inserted) and rebuilt (views of the previous layout) and goals (the die area's pending row with nothing under it); checks not judged
 39,24_outline_and_insertion.rst,signoff,,,,0,not run,,make signoff at 7de26a7 with the ECO of d2b4239: sign-off with committed views failed clocks on slew (178.92 ps at typical at scan_lockup_4_4/GATE_N; 5 of 6781 pins) after the clock pass took out the delay buffers of the edge RMII receive registers; sign-off and checks stopped for the next run
+40,24_outline_and_insertion.rst,signoff,0.214,0.000,0.107,0,0,878652,make eco at df96e03 on the stages of run 39 with the views of d6822b0: SIGNOFF PASS with 30 passed and lock passing; make checks 28 of 29 beside it with check-clocks failing on clk_rmii insertion 3.015 ns against 3.0; clk_core 2.612 ns (2.661 in shift); idle power 14.9% of full load
