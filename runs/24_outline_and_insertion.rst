@@ -203,5 +203,7 @@ What failed or was not checked
 - The ROLE change race and the sequence number with both ring ports disabled, which a design
   review of the admission change found by reading the RTL, were not simulated and are not
   changed.
-- ``make probes`` was not run on this layout.
+- ``make probes`` ran on this layout afterwards (``runs/probes_run_40.txt``). The latest
+  ``clk_rmii`` registers are port A's four receive registers at 3.015 ns, port B's are at
+  2.958 ns, and clock tree buffer inputs see up to 0.411 ns at the slow corner.
 - The run is not one uninterrupted ``make signoff``, as above, and ``--release`` was not run.

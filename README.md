@@ -80,9 +80,9 @@ skew of `clk_core` counts its 12 SRAM clock pins.
 One row stands in `signoff/pending`:
 
 - `make check-clocks` fails on `clk_rmii` insertion at the slow corner, 3.015 ns against
-  3.0 ns. The latest sinks are the RMII receive registers of ports A and B and one lockup
-  latch, ungated `clk_rmii` sinks at the die's west and east edges, which their tree net
-  reaches over about 1 mm of wire. Taking out their delay buffers took them under the target
+  3.0 ns. The latest sinks are the four RMII receive registers of port A, ungated `clk_rmii`
+  sinks at the die's west edge, which their tree net reaches over about 1 mm of wire (port
+  B's, at the east edge, are at 2.958 ns). Taking out their delay buffers took them under the target
   but broke the 150 ps clock pin slew limit of the sign-off command (run 39). The cause lies
   in the tree stage's structure for those edge registers, which this layout does not change.
 
@@ -102,8 +102,11 @@ These pass, or no check reads them:
   advance over the rounds that send nothing.
 - Mutant 94 of the control draw survives the bench. `make formal-word3` proves that the term
   can't matter (*Gabbro-MRP design review*, "Word 3 hand-over").
-- `make probes` was not run on the current layout. Its figures from release 1.1 are in
-  *Gabbro-MRP release 1.1*, "Open items".
+- `make probes` on the current layout (`runs/probes_run_40.txt`): clock tree buffers on the
+  upper trunks see up to 0.411 ns at their inputs at the slow corner, the ECO's incremental
+  global route has no overflow, and the 365 balance buffers of the ungated branches draw
+  1.66 mW of the idle clock power. The latest `clk_rmii` registers are port A's four receive
+  registers at 3.015 ns, and port B's are at 2.958 ns.
 - Density was not checked, since the block has no fill.
 
 ## Using it
