@@ -191,8 +191,8 @@ netlist (``SCAN PASS 8 chains``) and ``check-power`` at 14.9%. ``check-clocks`` 
 What failed or was not checked
 ------------------------------
 
-- ``clk_rmii`` insertion is 3.015 ns against 3.0 ns, at the RMII receive registers of ports
-  A and B and one lockup latch, and stands in ``signoff/pending``. Taking out their delay
+- ``clk_rmii`` insertion is 3.015 ns against 3.0 ns, at the four RMII receive registers of
+  port A, and stands in ``signoff/pending``. Taking out their delay
   buffers broke the clock pin slew limit (run 39). A tap on an earlier tree net within
   250 um did not come within the balance tolerance, and no tap further away was tried.
 - The skew of ``clk_core`` with its SRAM clock pins is 0.574 ns in shift against 0.6 ns, and
