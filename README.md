@@ -82,8 +82,9 @@ One row stands in `signoff/pending`:
 - `make check-clocks` fails on `clk_rmii` insertion at the slow corner, 3.015 ns against
   3.0 ns. The latest sinks are the four RMII receive registers of port A, ungated `clk_rmii`
   sinks at the die's west edge, which their tree net reaches over about 1 mm of wire (port
-  B's, at the east edge, are at 2.958 ns). Taking out their delay buffers took them under the target
-  but broke the 150 ps clock pin slew limit of the sign-off command (run 39). The cause lies
+  B's, at the east edge, are at 2.958 ns). Taking out their delay buffers broke the 150 ps
+  clock pin slew limit of the sign-off command (run 39), whose insertion was not measured.
+  The cause lies
   in the tree stage's structure for those edge registers, which this layout does not change.
 
 These pass, or no check reads them:
