@@ -61,11 +61,19 @@ module forward_engine
   logic [2:0]  port_mrp;
   logic [2:0]  tagged_high;
 
-  // learn arbitration
+  // learn arbitration and queue
+  localparam int LEARN_DEPTH = 8;
   logic        learn_open;
   logic [1:0]  learn_index;
   logic [47:0] learn_address;
   logic        learn_allowed;
+  logic        learn_push;
+  logic        learn_pop;
+  logic [LEARN_DEPTH-1:0]        learn_valid;
+  logic [LEARN_DEPTH-1:0][49:0]  learn_entry;
+  logic [LEARN_DEPTH-1:0]        shifted_valid;
+  logic [LEARN_DEPTH-1:0][49:0]  shifted_entry;
+  logic [LEARN_DEPTH-1:0]        learn_load;
 
   assign blocked = {1'b0, ring_blocked};
 
@@ -173,8 +181,9 @@ module forward_engine
     end
   end
 
-  // take one learn request at a time
-  assign learn_open = ~fdb_learn_req | fdb_learn_grant;
+  // Queue learns in the order taken. The database takes none during a flush, and a flush
+  // of two passes outlasts the gap between two frames of one port.
+  assign learn_open = ~learn_valid[LEARN_DEPTH-1] | fdb_learn_grant;
 
   fwd_arbiter u_learn_arbiter (
     .clk     (clk),
@@ -187,24 +196,41 @@ module forward_engine
 
   assign learn_address = ({48{learn_ack[0]}} & learn_sa[0]) | ({48{learn_ack[1]}} & learn_sa[1]) | ({48{learn_ack[2]}} & learn_sa[2]);
   assign learn_allowed = cfg_learn_en & |(learn_ack & cfg_port_en & ~blocked) & ~learn_address[40];
+  assign learn_push = |learn_ack & learn_allowed;
+  assign learn_pop = fdb_learn_grant;
+
+  // shift the queue on a grant, then fill the first free entry
+  always_comb begin
+    for (int i = 0; i < LEARN_DEPTH; i++) begin
+      if (learn_pop) begin
+        shifted_valid[i] = i + 1 < LEARN_DEPTH ? learn_valid[(i + 1) % LEARN_DEPTH] : 1'b0;
+        shifted_entry[i] = learn_entry[(i + 1) % LEARN_DEPTH];
+      end else begin
+        shifted_valid[i] = learn_valid[i];
+        shifted_entry[i] = learn_entry[i];
+      end
+      learn_load[i] = learn_push & ~shifted_valid[i] & (i == 0 || shifted_valid[(i + LEARN_DEPTH - 1) % LEARN_DEPTH]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fdb_learn_req <= 1'b0;
-      fdb_learn_address <= '0;
-      fdb_learn_port <= '0;
+      learn_valid <= '0;
+      learn_entry <= '0;
     end else begin
-      if (|learn_ack) begin
-        fdb_learn_req <= learn_allowed;
-      end else if (fdb_learn_grant) begin
-        fdb_learn_req <= 1'b0;
-      end
-      if (|learn_ack & learn_allowed) begin
-        fdb_learn_address <= learn_address;
-        fdb_learn_port <= learn_index;
+      for (int i = 0; i < LEARN_DEPTH; i++) begin
+        learn_valid[i] <= shifted_valid[i] | learn_load[i];
+        if (learn_load[i]) begin
+          learn_entry[i] <= {learn_index, learn_address};
+        end else if (learn_pop) begin
+          learn_entry[i] <= shifted_entry[i];
+        end
       end
     end
   end
+
+  assign fdb_learn_req = learn_valid[0];
+  assign {fdb_learn_port, fdb_learn_address} = learn_entry[0];
 
   // keep the gated clock running while any register can change
   assign en = |lu_req | |learn_req | |hdr_w3_valid | fdb_lu_req | lookup_wait | fdb_learn_req | |dec_valid | |prio_valid;
