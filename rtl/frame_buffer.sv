@@ -52,6 +52,7 @@ module frame_buffer
   output logic [3:0]       rm_tx_index,
   input  logic [31:0]      rm_tx_word,
   output logic             rm_tx_done,
+  output logic             rm_tx_refused,
 
   output logic [7:0]       free_cells
 );
@@ -316,7 +317,7 @@ module frame_buffer
     for (int i = 0; i < RING; i++) begin
       candidate[i] = admit_req[i] & ~writer_active[i] & ~admit_grant[i] & ~admit_deny[i];
     end
-    candidate[RING] = ring_state == RING_IDLE && rm_tx_req;
+    candidate[RING] = ring_state == RING_IDLE && rm_tx_req && !rm_tx_refused;
     candidate_any = |candidate;
     select = 2'd0;
     for (int i = WRITERS - 1; i >= 0; i--) begin
@@ -526,7 +527,9 @@ module frame_buffer
       egress_start <= '0;
       reserve_high <= '0;
       reserve_low <= '0;
+      rm_tx_refused <= 1'b0;
     end else begin
+      rm_tx_refused <= admit_fire && !admit_pass && select == 2'(RING);
       for (int i = 0; i < RING; i++) begin
         admit_grant[i] <= admit_take && select == 2'(i);
         admit_deny[i] <= admit_fire && !admit_pass && select == 2'(i);
@@ -810,7 +813,7 @@ module frame_buffer
   assign activity = (|admit_req) | rm_tx_req | (|read_start) | (|writer_active) | (|reader_active)
                   | (|release_pending) | freed | (settle != 2'd0) | (ring_state != RING_IDLE)
                   | (|admit_grant) | (|admit_deny) | (|egress_start) | (|reserve_high)
-                  | (|reserve_low) | (|ring_enq) | rm_tx_done | (|read_issue)
+                  | (|reserve_low) | (|ring_enq) | rm_tx_done | rm_tx_refused | (|read_issue)
                   | (|read_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -204,6 +204,7 @@ module gabbro_mrp #(
   logic [3:0]       rm_tx_index;
   logic [31:0]      rm_tx_word;
   logic             rm_tx_done;
+  logic             rm_tx_refused;
   logic [1:0]       ring_rx_valid;
   logic [1:0][8:0]  ring_rx_index;
   logic [1:0][31:0] ring_rx_word;
@@ -713,6 +714,7 @@ module gabbro_mrp #(
     .rm_tx_index      (rm_tx_index),
     .rm_tx_word       (rm_tx_word),
     .rm_tx_done       (rm_tx_done),
+    .rm_tx_refused    (rm_tx_refused),
     .free_cells       (free_cells)
   );
 
@@ -874,6 +876,7 @@ module gabbro_mrp #(
     .rm_tx_index       (rm_tx_index),
     .rm_tx_word        (rm_tx_word),
     .rm_tx_done        (rm_tx_done),
+    .rm_tx_refused     (rm_tx_refused),
     .rm_tx_room        (queue_room_high[1:0]),
     .ring_rx_valid     (ring_rx_valid),
     .ring_rx_index     (ring_rx_index),

@@ -16,6 +16,7 @@ module mrp_frame_builder (
   input  logic [3:0]  tx_index,
   output logic [31:0] tx_word,
   input  logic        tx_done,
+  input  logic        tx_refused,
   input  logic [1:0]  tx_room,
   output logic        test_sent,
   output logic        tc_sent
@@ -34,6 +35,8 @@ module mrp_frame_builder (
   logic        launch_tc;
   logic [1:0]  test_ready;
   logic [1:0]  launch_test;
+  logic [1:0]  test_back;
+  logic [1:0]  tc_back;
   logic        sent;
 
   // Pick the next due frame whose port has a free high-queue descriptor, topology change
@@ -58,24 +61,31 @@ module mrp_frame_builder (
       test_due <= 2'b00;
       tc_count <= '0;
     end else begin
-      test_due <= (test_due & ~launch_test) | ({2{round_start}} & port_en);
+      test_due <= (test_due & ~launch_test) | ({2{round_start}} & port_en) | (test_back & port_en);
       for (int p = 0; p < 2; p++) begin
         if (!port_en[p]) begin
           tc_count[p] <= 2'd0;
         end else begin
-          tc_count[p] <= tc_left(tc_count[p], launch_tc & tc_ready[p], ring_change);
+          tc_count[p] <= tc_left(tc_count[p], launch_tc & tc_ready[p], tc_back[p], ring_change);
         end
       end
     end
   end
 
-  function automatic logic [1:0] tc_left(logic [1:0] count, logic taken, logic added);
+  // A refused frame is due again on its ports.
+  assign test_back = {2{tx_refused & ~topology}} & tx_mask;
+  assign tc_back = {2{tx_refused & topology}} & tx_mask;
+
+  function automatic logic [1:0] tc_left(logic [1:0] count, logic taken, logic back, logic added);
     logic [1:0] left;
     left = count - 2'(taken);
+    left = left + 2'(back && left != 2'd3);
     return left + 2'(added && left != 2'd3);
   endfunction
 
-  // hold one request until the frame buffer has stored the frame
+  // Hold one request until the frame buffer has stored the frame. A port writer can take the
+  // last descriptor between the room check and admission, so a refused request is withdrawn
+  // and its frame picked again with the other port's.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_req <= 1'b0;
@@ -83,7 +93,7 @@ module mrp_frame_builder (
       topology <= 1'b0;
       state <= 1'b0;
     end else if (tx_req) begin
-      if (tx_done) begin
+      if (tx_done | tx_refused) begin
         tx_req <= 1'b0;
       end
     end else if (launch_tc) begin

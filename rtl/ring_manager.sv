@@ -19,6 +19,7 @@ module ring_manager (
   input  logic [3:0]       rm_tx_index,
   output logic [31:0]      rm_tx_word,
   input  logic             rm_tx_done,
+  input  logic             rm_tx_refused,
   input  logic [1:0]       rm_tx_room,
   input  logic [1:0]       ring_rx_valid,
   input  logic [1:0][8:0]  ring_rx_index,
@@ -204,6 +205,7 @@ module ring_manager (
     .tx_index    (rm_tx_index),
     .tx_word     (rm_tx_word),
     .tx_done     (rm_tx_done),
+    .tx_refused  (rm_tx_refused),
     .tx_room     (rm_tx_room),
     .test_sent   (cnt_test_tx),
     .tc_sent     (cnt_tc_tx)
