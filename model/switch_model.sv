@@ -78,6 +78,7 @@ package switch_model_pkg;
     bit high;
     bit mrp;
     bit optional;
+    bit consumable;
     bit cut;
     bit [2:0] hit;
     bit [2:0] flood;
@@ -508,6 +509,13 @@ package switch_model_pkg;
         e.data.push_back(line[i]);
       e.cells = (e.data.size() + CELL_BYTES - 1) / CELL_BYTES;
       e.optional = !surely_admitted(e.mask, e.cells, e.mrp);
+
+      // A frame decided near a change of CTRL.ROLE can be decided with either role, and a
+      // manager takes an MRP frame without a drop.
+      if (f.near_role_change && e.mrp) begin
+        e.optional = 1'b1;
+        e.consumable = 1'b1;
+      end
       for (int p = 0; p < PORTS; p++)
         if (e.mask[p] && !f.good() && port_busy(p))
           e.optional = 1'b1;
@@ -693,7 +701,7 @@ package switch_model_pkg;
                        port_name(e.frame.port), e.seen, e.skipped));
       dropped_frames++;
       drops_max[e.frame.port]++;
-      if (e.frame.good())
+      if (e.frame.good() && !e.consumable)
         drops_min[e.frame.port]++;
     endfunction
 

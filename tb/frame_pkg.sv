@@ -101,6 +101,7 @@ package frame_pkg;
     int dribble;
     bit ignored;
     bit decided;
+    bit near_role_change;
     int cls;
     bit [2:0] mask;
     realtime t_start;

@@ -1063,6 +1063,7 @@ module gabbro_mrp_tb;
 
     learn_meets_flush(1'b0, 20);
     learn_meets_flush(1'b1, 30);
+    learns_through_two_passes(40);
 
     note("flush: client receives a topology change frame on A");
     reg_write(REG_CTRL, 32'h0000_0317);
@@ -1168,6 +1169,74 @@ module gabbro_mrp_tb;
       if (result == 1)
         model.age_out(source[p]);
       model.fading.delete(source[p]);
+    end
+  endtask
+
+  // Two FLUSH writes in a row make a flush of two passes, about 1,040 cycles. A, B and H
+  // each end a frame with a new source soon after the writes, and B and H end a second one
+  // at the shortest gap, so that B and H have two learns each while the database takes none.
+  // Every one of the five sources must be known after FLUSH_DONE.
+  task automatic learns_through_two_passes(int index);
+    eth_frame frames[$];
+    eth_frame probe;
+    realtime first_write;
+    realtime second_write;
+    realtime done;
+    int rises;
+    int result;
+    note("flush: five learns of A, B and H during a flush of two passes");
+    reg_write(REG_IRQ_STATUS, 32'h1F);
+    cycles(20);
+
+    // start the frames on A, B and H together, the second ones at the gap behind
+    @(posedge mii_tx_clk);
+    #(1ns);
+    frames.push_back(send(PORT_A, BROADCAST, station(PORT_A, index), 64));
+    frames.push_back(send(PORT_B, BROADCAST, station(PORT_B, index), 64));
+    frames.push_back(send(PORT_H, BROADCAST, station(PORT_H, index), 64));
+    frames.push_back(send(PORT_B, BROADCAST, station(PORT_B, index + 1), 64));
+    frames.push_back(send(PORT_H, BROADCAST, station(PORT_H, index + 1), 64));
+
+    // write FLUSH twice so that the first frames end about 60 cycles after the first write
+    cycles(500);
+    rises = irq_rises;
+    u_apb.idle_cycles = 0;
+    reg_write(REG_FLUSH, 1);
+    first_write = u_apb.t_access;
+    reg_write(REG_FLUSH, 1);
+    second_write = u_apb.t_access;
+    u_apb.idle_cycles = 2;
+    wait_irq(rises, 3000, done);
+    quiesce();
+    note($sformatf("flush: writes at 0 and %0d, frames end at %0d, %0d, %0d, %0d and %0d, FLUSH_DONE at %0d",
+                   int'((second_write - first_write) / 1ns / period_ns),
+                   int'((frames[0].t_last - first_write) / 1ns / period_ns),
+                   int'((frames[1].t_last - first_write) / 1ns / period_ns),
+                   int'((frames[2].t_last - first_write) / 1ns / period_ns),
+                   int'((frames[3].t_last - first_write) / 1ns / period_ns),
+                   int'((frames[4].t_last - first_write) / 1ns / period_ns),
+                   int'((done - first_write) / 1ns / period_ns)));
+    foreach (frames[i])
+      if (frames[i].t_last <= second_write || frames[i].t_last >= done)
+        fail("flush: a frame ended outside the flush, the learns don't meet it");
+    if (done - first_write < 1000 * period_ns * 1ns)
+      fail("flush: two FLUSH writes made no second pass");
+
+    // probe each source from the next port
+    foreach (frames[i]) begin
+      model.fading[frames[i].sa()] = 1'b1;
+      probe = send(next_port(frames[i].port), frames[i].sa(), station(next_port(frames[i].port), 0), 64);
+      quiesce();
+      result = model.flooded(probe);
+      if (result < 0)
+        fail($sformatf("flush: probe of %s's source %0d neither flooded nor forwarded", port_name(frames[i].port), i));
+      else if (result == 1)
+        fail($sformatf("flush: %s's source %0d unknown after the flush, its learn was lost", port_name(frames[i].port), i));
+      else
+        note($sformatf("flush: %s's source %0d known after the flush", port_name(frames[i].port), i));
+      if (result == 1)
+        model.age_out(frames[i].sa());
+      model.fading.delete(frames[i].sa());
     end
   endtask
 
@@ -1814,6 +1883,116 @@ module gabbro_mrp_tb;
       fail("manager: port B's test frame waited behind port A's");
     static_entry(TARGET, 3'b001, 1'b0);
     check_counters("manager closing", 1);
+    change_to_manager_behind_client_frame();
+  endtask
+
+  // time from t_ns to the next rising pclk edge
+  function automatic real to_pclk(real t_ns);
+    real phase;
+    phase = PCLK_NS / 2.0 - t_ns;
+    return phase - $floor(phase / PCLK_NS) * PCLK_NS;
+  endfunction
+
+  // A client forwards a second MRP_Test frame from B to port A, whose high queue has one
+  // descriptor left, and CTRL.ROLE changes to manager while that frame is decided. The
+  // write's access phase is swept in steps of one cycle from 363 ns after the frame's byte 7
+  // at the pins, a change that the frame's decision sees, to one that it does not, about 39
+  // cycles after byte 7. At the first write that the decision misses, the frame builder sees
+  // A's free descriptor that the client frame then takes. Port B's first test frame must
+  // leave at once in every trial. +change_first_ns and +change_trials move the sweep.
+  task automatic change_to_manager_behind_client_frame();
+    localparam logic [47:0] TARGET = 48'h025A000A0003;
+    localparam int LONG_BYTES = 1100;
+    localparam realtime BYTE7_NS = 1280.0;
+    int first_ns;
+    int trials;
+    int forwarded[$];
+    eth_frame long_h;
+    eth_frame long_b;
+    eth_frame client_first;
+    eth_frame client_second;
+    realtime start;
+    realtime access;
+    realtime write_at;
+    int frames_a;
+    int tests_b;
+    int waited;
+    first_ns = plus_int("change_first_ns", 363);
+    trials = plus_int("change_trials", 6);
+    watchdog_ns = now_ns() + trials * 40000.0 * period_ns;
+    note("manager: change from client to manager while a client MRP frame for port A is admitted");
+    reg_write(REG_CTRL, 32'h0000_0317);
+    loop_en[0] = 1'b0;
+    loop_en[1] = 1'b0;
+    model.ring_state_stable = 1'b0;
+    reg_write(REG_TEST_INTERVAL, 60000);
+    static_entry(TARGET, 3'b001, 1'b1);
+    quiesce();
+
+    for (int trial = 0; trial < trials; trial++) begin
+      frames_a = model.tx_frames[PORT_A];
+
+      // hold A with H's long frame, and queue B's behind it
+      long_h = send(PORT_H, TARGET, station(PORT_H, 0), LONG_BYTES);
+      while (receiving[PORT_A] == 0)
+        @(posedge clk_core);
+      cycles(100);
+      long_b = send(PORT_B, TARGET, station(PORT_B, 0), LONG_BYTES, 7);
+      wait_sent(long_b);
+
+      // fill A's high queue to QUEUE_DEPTH - 1 while it sends B's frame
+      for (int i = 0; i < QUEUE_DEPTH - 2; i++)
+        void'(send(i % 2 ? PORT_H : PORT_B, TARGET, station(i % 2 ? PORT_H : PORT_B, 0), 64, 7));
+      client_first = make_mrp_test(PORT_B, PEER_MANAGER, 1, 1, 0, 20 + 2 * trial, 16'h8000);
+      send_q[PORT_B].push_back(client_first);
+      wait_sent(client_first);
+
+      // start the second frame on the clk_rmii edge that puts the write where the trial wants it
+      client_second = make_mrp_test(PORT_B, PEER_MANAGER, 1, 1, 0, 21 + 2 * trial, 16'h8000);
+      client_second.near_role_change = 1'b1;
+      @(posedge rmii_b_ref_clk);
+      start = $realtime + 20ns;
+      while (start < client_first.t_last + 60 * 20ns || to_pclk(start / 1ns + BYTE7_NS + first_ns + 10 * trial) >= 5.0)
+        start += 20ns;
+      access = start + (BYTE7_NS + first_ns + 10 * trial + to_pclk(start / 1ns + BYTE7_NS + first_ns + 10 * trial)) * 1ns;
+      while ($realtime < start - 19ns)
+        @(posedge rmii_b_ref_clk or posedge clk_core);
+      send_q[PORT_B].push_back(client_second);
+
+      // write ROLE 2 with its access phase there
+      write_at = access - 2 * PCLK_NS * 1ns + 1ns;
+      while ($realtime < write_at)
+        @(posedge clk_core);
+      tests_b = model.test_seen[PORT_B];
+      u_apb.idle_cycles = 0;
+      reg_write(REG_CTRL, 32'h0000_0327);
+      access = u_apb.t_access;
+      u_apb.idle_cycles = 2;
+      waited = 0;
+      while (model.test_seen[PORT_B] == tests_b && waited < 20000) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      quiesce();
+      reg_write(REG_CTRL, 32'h0000_0317);
+      quiesce();
+
+      forwarded.push_back(model.tx_frames[PORT_A] - frames_a - QUEUE_DEPTH - 2);
+      note($sformatf("manager: trial %0d, ROLE write %0d ns after byte 7 of the client frame, which %s, B's test frame %0d cycles after the write",
+                     trial, int'((access - client_second.t_byte7) / 1ns),
+                     forwarded[trial] == 1 ? "went to A" : forwarded[trial] == 0 ? "did not go to A" : "left an odd count on A",
+                     int'((model.test_launch[PORT_B] - access) / 1ns / period_ns)));
+      if (model.test_seen[PORT_B] == tests_b)
+        fail("manager: no test frame on port B after the change to manager");
+      else if (model.test_launch[PORT_B] - access > 200 * period_ns * 1ns)
+        fail("manager: port B's first test frame waited behind port A's");
+      if (forwarded[trial] != 0 && forwarded[trial] != 1)
+        fail("manager: port A sent an unexpected number of frames");
+    end
+    if (forwarded[0] != 0 || forwarded[trials - 1] != 1)
+      fail("manager: the trials don't span the client frame's admission");
+    static_entry(TARGET, 3'b001, 1'b0);
+    check_counters("manager change", 1);
   endtask
 
   // bad frames, full queues and cell exhaustion

@@ -16,6 +16,7 @@ module builder_tb;
   logic [31:0] tx_word;
   logic [3:0]  tx_index = 4'd4;
   logic        tx_done = 1'b0;
+  logic        tx_refused = 1'b0;
   logic [1:0]  tx_room = 2'b11;
   logic        test_sent;
   logic        tc_sent;
@@ -46,6 +47,7 @@ module builder_tb;
     .tx_index    (tx_index),
     .tx_word     (tx_word),
     .tx_done     (tx_done),
+    .tx_refused  (tx_refused),
     .tx_room     (tx_room),
     .test_sent   (test_sent),
     .tc_sent     (tc_sent)
