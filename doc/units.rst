@@ -132,6 +132,7 @@ port.
        length.
        The request and its address are held until taken, also while the next frame is
        received, and only the learn of a later frame replaces one that still waits.
+       The engine takes it in the next cycle unless its learn queue is full.
    * - ``learn_ack``
      - engine
      - Pulse: the request is taken. The engine checks the other learning conditions itself.
@@ -150,6 +151,15 @@ time.
 returns ``fdb_lu_hit`` and ``fdb_lu_mask`` a fixed number of cycles later.
 ``fdb_learn_req`` with ``fdb_learn_address`` and ``fdb_learn_port`` is granted by
 ``fdb_learn_grant``.
+The engine keeps the learns that it takes in a queue of eight, in the order taken, and the
+head of the queue is the request to ``fdb``.
+Learns that are not allowed (learning off, a disabled or blocked port, a group source) are
+taken and dropped at once.
+The database starts no learn during a flush, and a flush of two passes lasts about 1,040
+cycles, in which each port ends at most two frames (608 cycles apart at the shortest
+receive gap).
+The three ports therefore make at most six learns while the database takes none, and a
+bridge holds a learn only while the queue is full.
 ``fdb`` pulses ``learn_full`` when a row has no way left.
 
 ``flush_req`` is a pulse from the ring manager or the register file.
@@ -193,10 +203,12 @@ of the 60-byte frame by driving ``rm_tx_index`` from 0 to 14.
 It then puts a descriptor in the high queue of each port in the mask and pulses
 ``rm_tx_done``.
 The ring manager drops ``rm_tx_req`` in the next cycle.
-A frame that finds no free cell, or no free high-queue descriptor on a port in its mask, is not
-dropped.
-The frame buffer leaves ``rm_tx_req`` pending and admits the frame once the cell and the
-descriptors are free.
+A port writer can take the last descriptor between the room check and admission, because
+port writers go first.
+A frame that then finds no free cell, or no free high-queue descriptor on a port in its mask,
+is refused with a pulse on ``rm_tx_refused``.
+The ring manager drops ``rm_tx_req`` in the next cycle, and the frame stays due on its ports
+and is asked for again with the next room check, after any frame due on the other port.
 
 Bridges A and B show every received frame to the ring manager, whatever its class.
 ``ring_rx_valid`` pulses for each word from the bridge's word register, with
