@@ -1173,9 +1173,9 @@ module gabbro_mrp_tb;
   endtask
 
   // Two FLUSH writes in a row make a flush of two passes, about 1,040 cycles. A, B and H
-  // each end a frame with a new source soon after the writes, and B and H end a second one
-  // at the shortest gap, so that B and H have two learns each while the database takes none.
-  // Every one of the five sources must be known after FLUSH_DONE.
+  // each end a frame with a new source soon after the writes and a second one at the
+  // shortest receive gap, so that every port has two learns while the database takes none.
+  // Every one of the six sources must be known after FLUSH_DONE.
   task automatic learns_through_two_passes(int index);
     eth_frame frames[$];
     eth_frame probe;
@@ -1191,11 +1191,11 @@ module gabbro_mrp_tb;
     // start the frames on A, B and H together, the second ones at the gap behind
     @(posedge mii_tx_clk);
     #(1ns);
-    frames.push_back(send(PORT_A, BROADCAST, station(PORT_A, index), 64));
-    frames.push_back(send(PORT_B, BROADCAST, station(PORT_B, index), 64));
-    frames.push_back(send(PORT_H, BROADCAST, station(PORT_H, index), 64));
-    frames.push_back(send(PORT_B, BROADCAST, station(PORT_B, index + 1), 64));
-    frames.push_back(send(PORT_H, BROADCAST, station(PORT_H, index + 1), 64));
+    for (int second = 0; second < 2; second++)
+      for (int p = 0; p < PORTS; p++) begin
+        frames.push_back(send(p, BROADCAST, station(p, index + second), 64));
+        frames[$].gap = 4;
+      end
 
     // write FLUSH twice so that the first frames end about 60 cycles after the first write
     cycles(500);
@@ -1208,14 +1208,11 @@ module gabbro_mrp_tb;
     u_apb.idle_cycles = 2;
     wait_irq(rises, 3000, done);
     quiesce();
-    note($sformatf("flush: writes at 0 and %0d, frames end at %0d, %0d, %0d, %0d and %0d, FLUSH_DONE at %0d",
-                   int'((second_write - first_write) / 1ns / period_ns),
-                   int'((frames[0].t_last - first_write) / 1ns / period_ns),
-                   int'((frames[1].t_last - first_write) / 1ns / period_ns),
-                   int'((frames[2].t_last - first_write) / 1ns / period_ns),
-                   int'((frames[3].t_last - first_write) / 1ns / period_ns),
-                   int'((frames[4].t_last - first_write) / 1ns / period_ns),
+    note($sformatf("flush: writes at 0 and %0d, FLUSH_DONE at %0d", int'((second_write - first_write) / 1ns / period_ns),
                    int'((done - first_write) / 1ns / period_ns)));
+    foreach (frames[i])
+      note($sformatf("flush: %s's frame %0d ends at %0d", port_name(frames[i].port), i,
+                     int'((frames[i].t_last - first_write) / 1ns / period_ns)));
     foreach (frames[i])
       if (frames[i].t_last <= second_write || frames[i].t_last >= done)
         fail("flush: a frame ended outside the flush, the learns don't meet it");
