@@ -151,7 +151,7 @@ time.
 returns ``fdb_lu_hit`` and ``fdb_lu_mask`` a fixed number of cycles later.
 ``fdb_learn_req`` with ``fdb_learn_address`` and ``fdb_learn_port`` is granted by
 ``fdb_learn_grant``.
-The engine keeps the learns that it takes in a queue of four, in the order taken, and the
+The engine keeps the learns that it takes in a queue of three, in the order taken, and the
 head of the queue is the request to ``fdb``.
 Learns that are not allowed (learning off, a disabled or blocked port, a group source) are
 taken and dropped at once.
@@ -162,8 +162,8 @@ cycles.
 A port's frames end at least 608 cycles apart (64 bytes and the shortest receive gap), so
 each port has at most two learns waiting by the end of such a flush, a learn that waited at
 its start included, and every port's first comes before any port's second.
-The queue therefore holds the first four of at most six, and the other two wait in two
-different bridges.
+The queue therefore holds the three ports' first learns, and each bridge keeps its own
+port's second.
 ``fdb`` pulses ``learn_full`` when a row has no way left.
 
 ``flush_req`` is a pulse from the ring manager or the register file.

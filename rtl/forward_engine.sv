@@ -62,7 +62,7 @@ module forward_engine
   logic [2:0]  tagged_high;
 
   // learn arbitration and queue
-  localparam int LEARN_DEPTH = 4;
+  localparam int LEARN_DEPTH = 3;
   logic        learn_open;
   logic [1:0]  learn_index;
   logic [47:0] learn_address;
