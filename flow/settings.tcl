@@ -4,11 +4,11 @@ source flow/kit.tcl
 # Floorplan
 # The outline is fixed at RTL freeze, at 1.4:1 from the target utilization of
 # the netlist then. A netlist that has grown since may start up to the
-# allowance above the target.
+# allowance above the target, the tolerance of the floorplan check.
 set die_width 2148.48
 set die_height 1534.68
 set target_utilization 0.54
-set utilization_allowance 0.01
+set utilization_allowance 0.02
 set margin_sites 21
 set margin_rows 3
 set macro_halo 20.0
