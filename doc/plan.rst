@@ -404,8 +404,14 @@ its latest register's lead over its mean, since the later passes and the final e
 add to it.
 A gated branch above that loses buffers of its chain, and a gate that stays late takes its
 clock from a new tap buffer beside the nearest pin of an earlier tree net within 250 um.
-In a branch without a gate, a leaf net above that loses buffers of the delay chain ahead of
-it, or its buffer takes such a tap.
+A branch without a gate whose mean is late first loses buffers of the delay chain that feeds it
+alone, nearest the branch first, until its mean comes nearest its target.
+This chain is the tree builder's, which on a divided clock sits between the multiplexer and the
+branch's own tree, and moves every register of the branch together, whereas a far register
+at the die's edge cannot give up the single delay buffer beside it without a slow edge at its
+clock pin.
+A leaf net that is still above the cap then loses buffers of the delay chain ahead of it, or
+its buffer takes such a tap.
 
 The budget below is at the slow corner with the 5% derate, for the registers furthest from the
 entry (the south-west and south-east corners, about 1.9 mm away).

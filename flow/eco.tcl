@@ -191,6 +191,92 @@ proc shorten_leaf_chain {leaf count} {
   list $done $leaf
 }
 
+# Take buffers out of the delay chain that feeds a branch without a gate alone
+# The chain is found by walking down from the domain's root along the buffer
+# whose tree holds every pin of the branch, and only buffers of the tree
+# builder or of a balance chain below the last net with other loads count,
+# so that no other branch or tap moves. Buffers come out nearest the branch
+# first, each by its own timed delay, while the total stays nearest the
+# lateness. Returns the number of buffers taken out and their delay in ns.
+proc shorten_branch_chain {root pins lateness} {
+  global rewired
+  set wanted [dict create]
+  foreach pin $pins {
+    dict set wanted $pin 1
+  }
+  set chain [list]
+  set last ""
+  set net $root
+  while 1 {
+    set next ""
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {$next eq "" && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        set found 0
+        foreach sink [clock_sinks [[$inst findITerm X] getNet]] {
+          if {[dict exists $wanted [string map {\\ ""} [pin_name $sink]]]} {
+            incr found
+          }
+        }
+        if {$found == [dict size $wanted]} {
+          set next $inst
+          continue
+        }
+      }
+      incr others
+    }
+    if {$next eq ""} {
+      break
+    }
+    if {$others > 0} {
+      set chain [list]
+    }
+    if {[regexp {^(delaybuf|clock_branch)_} [$next getName]]} {
+      lappend chain $next
+    }
+    set last $next
+    set net [[$next findITerm X] getNet]
+  }
+
+  # A buffer that drives the registers themselves stays, because its wire
+  # would otherwise reach their clock pins with a slow edge.
+  if {[llength $chain] > 0 && [lindex $chain end] eq $last} {
+    set chain [lrange $chain 0 end-1]
+  }
+
+  set done 0
+  set advance 0.0
+  foreach buffer [lreverse $chain] {
+    set delay [expr {[late_arrival [$buffer findITerm X]] - [late_arrival [$buffer findITerm A]]}]
+    if {$advance + $delay / 2 >= $lateness} {
+      break
+    }
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    set loads [list]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    puts [format "Delay buffer %s taken out ahead of the branch, %.3f ns" [$buffer getName] $delay]
+    odb::dbInst_destroy $buffer
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+    lappend rewired $input
+    set advance [expr {$advance + $delay}]
+    incr done
+  }
+  list $done $advance
+}
+
 # Size up the drivers of pins near a slew or capacitance limit
 # Each round takes every such driver one size up and reads the pins again, and
 # a resized driver keeps its net's parasitics. Where the driver has no larger
@@ -346,11 +432,12 @@ if {$mode eq "clock"} {
   # insertion_guard of its domain's insertion target, since the later passes'
   # repairs and the extraction after them add to it. A gated branch above
   # that first loses buffers of its delay chain, and a gate that stays late
-  # then takes its clock from an earlier net of the tree. In a branch without
-  # a gate, each leaf net above the cap itself loses buffers of the delay chain
-  # ahead of it, or its buffer takes such a tap; below the cap it stays, as the
-  # tree stage left it. A tap made in this pass, which has no parasitics yet,
-  # feeds no other.
+  # then takes its clock from an earlier net of the tree. A branch without a
+  # gate that is late as a whole loses buffers of the delay chain ahead of its
+  # own tree, then each leaf net still above the cap loses buffers of the
+  # delay chain ahead of it, or its buffer takes such a tap; below the cap it
+  # stays, as the tree stage left it. A tap made in this pass, which has no
+  # parasitics yet, feeds no other.
   set insertion_targets {clk_core 2.7 clk_rmii 3.0 clk_mii 3.0}
   set insertion_guard 0.2
   set tap_reach 250.0
@@ -417,9 +504,23 @@ if {$mode eq "clock"} {
       }
     } elseif {[dict exists $domains $name]} {
       set limit [dict get $insertion_targets [dict get $domains $name]]
-      dict for {leaf pins} [leaf_sets [dict get $plan groups $name]] {
+      set domain [dict get $domains $name]
+
+      # Bring the whole branch back to its target by its own delay chain
+      # Its leaves are judged below with that chain's delay taken off.
+      set branch_pins [dict get $plan groups $name]
+      set target [expr {min([dict get $targets $name], [insertion_cap [latencies_of $latencies $branch_pins] $limit $insertion_guard])}]
+      set advance 0.0
+      if {$average - $target > $balance_tolerance / 2} {
+        lassign [shorten_branch_chain [dict get $roots $domain] $branch_pins [expr {$average - $target}]] done advance
+        puts [format "Branch %s: mean %.3f ns, target %.3f ns, %d buffers of its delay chain taken out, %.3f ns" \
+          $name $average $target $done $advance]
+        incr edits $done
+      }
+
+      dict for {leaf pins} [leaf_sets $branch_pins] {
         set times [latencies_of $latencies $pins]
-        set late [expr {[mean $times] - [insertion_cap $times $limit $insertion_guard]}]
+        set late [expr {[mean $times] - $advance - [insertion_cap $times $limit $insertion_guard]}]
         set buffer [$block findInst $leaf]
         if {$late > $balance_tolerance / 2 && [string match clock_branch_* $leaf]} {
           lassign [shorten_leaf_chain $leaf [expr {int($late / $balance_step + 0.5)}]] done head
