@@ -396,7 +396,15 @@ Lockup latches and SRAM clock pins are sinks of their branch, and the SRAM taps 
 clocks' taps go in before the balancing, so that their load is counted.
 In shift the divided and ``pclk`` trees hang from taps on the scan inputs of their multiplexers
 that bring their registers to the core's arrival.
-After routing, the ECO stage balances the gated branches again on the extracted tree, and its
+After routing, the ECO's clock pass first gives ``sg13g2_buf_1`` to every inner stage of a
+``clk_core`` chain that no gate stops, which gives about 85% of the delay of the balance buffer
+for under half its power, and keeps the balance buffer at the last stage, which drives the
+registers or a gate.
+These chains run every cycle, and the 68 always-on registers of ``clk_core`` have one on each
+leaf net.
+The divided trees keep theirs, because in shift their registers hang from the core tree at an
+edge that the tree stage chose.
+The ECO stage then balances the gated branches again on the extracted tree, and its
 shift pass centres each divided and ``pclk`` tree's window of register arrivals on the core's
 window with buffers ahead of those scan inputs, because skew in shift spans every register.
 The ECO's clock pass pads no branch beyond its domain's insertion target less 0.2 ns and less
