@@ -441,6 +441,61 @@ if {$mode eq "clock"} {
   set insertion_targets {clk_core 2.7 clk_rmii 3.0 clk_mii 3.0}
   set insertion_guard 0.2
   set tap_reach 250.0
+
+  # Take the smallest buffer for the inner stages of the free-running chains
+  # A balance chain of clk_core that is not behind a gate toggles every cycle,
+  # idle or not. An inner stage drives only the next one, where sg13g2_buf_1
+  # gives about 85% of the delay of the balance buffer for under half its
+  # power. The last stage keeps the balance buffer, since it drives the
+  # registers or the gate. The divided trees keep theirs, since in shift
+  # their registers hang from the core tree at an edge that the tree stage
+  # chose for the old delays. The branches are judged below with the new
+  # delays.
+  proc on_core_tree {inst} {
+    for {set depth 0} {$depth < 200} {incr depth} {
+      set net [[$inst findITerm A] getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        return [expr {[llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getName] eq "clk_core"}]
+      }
+      set inst [$driver getInst]
+      if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        return 0
+      }
+    }
+    return 0
+  }
+  set chain_stage_buffer sg13g2_buf_1
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![string match clock_branch* [$inst getName]] || [[$inst getMaster] getName] ne $balance_buffer} {
+      continue
+    }
+    set loads [list]
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match clock_branch* [[lindex $loads 0] getName]]} {
+      continue
+    }
+    set head $inst
+    while {[string match clock_branch* [$head getName]]} {
+      set driver [[[$head findITerm A] getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set head [$driver getInst]
+    }
+    if {[string match sg13g2_slgcp* [[$head getMaster] getName]] || ![on_core_tree $inst]} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $chain_stage_buffer]
+    incr swapped
+  }
+  puts "Free-running chains: $swapped inner stages take $chain_stage_buffer"
+
   set plan [branch_plan]
   set roots [dict create clk_core [port_net clk_core]]
   set domains [dict create]
