@@ -51,6 +51,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 set rewired [list]
+set closure_setup_margin 0.2
 
 # One buffer of a delay chain, placed at x y, from net input to net output
 proc chain_buffer {name x y input output} {
@@ -718,9 +719,14 @@ if {$mode eq "clock"} {
     # It judges a net by its own wire estimate, so a routed net that detours
     # stays over its limit in the extracted parasitics.
     repair_near_limits 1
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+    # Repair setup with a margin in the closing pass
+    # Its edits are rerouted after it, and an SRAM read path that it had
+    # repaired to +0.008 ns read -0.13 ns at sign-off once extracted.
+    set margin [expr {$mode eq "closure" ? $closure_setup_margin : $setup_margin}]
+    repair_timing -setup -setup_margin $margin -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffer_removal
   }
 }
 set locked [list]
