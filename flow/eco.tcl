@@ -52,6 +52,7 @@ foreach inst [$block getInsts] {
 }
 set rewired [list]
 set closure_setup_margin 0.2
+set ports_setup_margin 0.1
 
 # One buffer of a delay chain, placed at x y, from net input to net output
 proc chain_buffer {name x y input output} {
@@ -689,6 +690,15 @@ if {$mode eq "clock"} {
     # Its repairs made nets without parasitics in its own session, which it
     # could not judge. Here every net has the closing pass's extraction.
     incr edits [repair_near_limits 4]
+
+    # Size up the cells of paths that miss setup on the closing pass's extraction
+    # The closing pass judged its own rerouted nets by estimate, and one SRAM
+    # read path came out 0.05 ns short at sign-off. Sizing alone keeps the
+    # placement, and the margin covers the reroute of the resized cells' nets.
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $ports_setup_margin} {
+      repair_timing -setup -setup_margin $ports_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+      incr edits
+    }
     if {$edits == 0} {
       puts "ECO: every register behind a line input meets hold by the margin and no pin is near a slew or capacitance limit, the database passes unchanged"
       file copy -force $build/$start.odb $build/$result.odb
