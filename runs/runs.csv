@@ -39,3 +39,5 @@ run,record,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 38,24_outline_and_insertion.rst,signoff,0.214,0.000,0.108,0,0,878610,make signoff at 9136399 with the ECO of 28b9f39: SIGNOFF FAIL on electrical (slew 2.378 ns at u_fbuf.u_bank1.u_mem/A_DIN[24] from an sg13g2_buf_1 that the closing pass inserted) and rebuilt (views of the previous layout) and goals (the die area's pending row with nothing under it); checks not judged
 39,24_outline_and_insertion.rst,signoff,,,,0,not run,,make signoff at 7de26a7 with the ECO of d2b4239: sign-off with committed views failed clocks on slew (178.92 ps at typical at scan_lockup_4_4/GATE_N; 5 of 6781 pins) after the clock pass took out the delay buffers of the edge RMII receive registers; sign-off and checks stopped for the next run
 40,24_outline_and_insertion.rst,signoff,0.214,0.000,0.107,0,0,878652,make eco at df96e03 on the stages of run 39 with the views of d6822b0: SIGNOFF PASS with 30 passed and lock passing; make checks 28 of 29 beside it with check-clocks failing on clk_rmii insertion 3.015 ns against 3.0; clk_core 2.612 ns (2.661 in shift); idle power 14.9% of full load
+41,25_learn_queue_and_chains.rst,signoff,0.039,0.000,0.116,0,0,906302,make route and make eco at a802df1 (RTL with the learn queue of three and the withdrawn ring manager request): SIGNOFF PASS with 30 passed; make checks failed check-power (idle 15.9% of full load) and check-clocks (shift insertion 2.748 ns at the host MAC's receive registers); clk_rmii 2.844 ns
+42,25_learn_queue_and_chains.rst,signoff,0.104,0.000,0.115,0,0,904065,make eco at 7d96a1e on the stages of run 41 (func pass again at 4 threads after the router stopped at 8) then the closing and ports passes again by hand with ddd65bc and the ports pass with 9ecc95b; views of 840be66: SIGNOFF PASS with 30 passed and lock passing; idle power 12.9% of full load; make checks 29 of 29
