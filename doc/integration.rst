@@ -137,33 +137,32 @@ The targets are 2.7 ns for ``clk_core`` and 3.0 ns for the divided clocks
      - Typical (1.2 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``clk_core``, from ``clk_core``
-     - 6,036 registers
-     - 2.329 to 2.612
-     - 1.454 to 1.693
-     - 0.976 to 1.172
+     - 6,139 registers
+     - 2.214 to 2.622
+     - 1.381 to 1.706
+     - 0.896 to 1.213
    * - ``clk_core``, from ``clk_core``
      - 12 SRAM clock pins
-     - 2.087 to 2.653
-     - 1.365 to 1.656
-     - 0.945 to 1.109
+     - 2.299 to 2.543
+     - 1.490 to 1.667
+     - 1.022 to 1.164
    * - ``clk_rmii``, from ``clk_core``
      - 432 registers
-     - 2.638 to 3.015
-     - 1.656 to 1.926
-     - 1.121 to 1.322
+     - 2.684 to 2.847
+     - 1.700 to 1.804
+     - 1.139 to 1.224
    * - ``clk_mii``, from ``clk_core``
      - 222 registers
-     - 2.409 to 2.572
-     - 1.547 to 1.623
-     - 1.047 to 1.104
+     - 2.413 to 2.722
+     - 1.552 to 1.719
+     - 1.056 to 1.171
    * - ``pclk``, from ``pclk``
      - 89 registers
-     - 1.336 to 1.453
-     - 0.844 to 0.905
-     - 0.561 to 0.608
+     - 1.301 to 1.421
+     - 0.829 to 0.885
+     - 0.556 to 0.596
 
-``clk_rmii`` is over its target at the slow corner by 15 ps, at the RMII receive registers
-of ports A and B on the west and east edges, which ``signoff/pending`` lists.
+Every domain meets its target at every corner.
 
 The phase of the forwarded clocks after reset is checked by ``make check-clock-phase``, a
 four-state simulation (Icarus) of the RTL, and by ``make check-clock-phase-netlist``, the
@@ -333,10 +332,10 @@ It leaves out:
 ``make handoff-compare`` times the block with its parasitics in one session and the abstract
 with the model in another, at each corner, and fails when a port differs by more than 50 ps,
 the hold uncertainty of the ``func`` mode.
-On the current layout the largest difference of one port was 36 ps at the slow corner
-(clock to output at ``rmii_b_txd[1]``), 20 ps at the typical corner (the same port) and 8 ps
-at the fast corner (scan clock to output at ``scan_out[3]``), the model being later each
-time.
+On the current layout the largest difference of one port was 30 ps at the slow corner
+(clock to output at ``rmii_b_txd[1]``), 12 ps at the typical corner (clock to output at
+``apb_prdata[1]``) and 11 ps at the fast corner (scan clock to output at ``scan_out[0]``), the
+model being later each time.
 
 Power
 -----
@@ -360,26 +359,26 @@ clock gates, the scan clock multiplexers and the switching of the clock nets.
      - SRAMs (mW)
    * - Full load (``test=workload``)
      - 81,855 to 1,634,175 (155,232 cycles)
-     - 29.41
-     - 16.79
-     - 57.1%
+     - 29.44
+     - 16.75
+     - 56.9%
      - 0.076
    * - Idle (``test=idle``)
      - 921,335 to 2,921,335 (200,000 cycles)
-     - 4.39
-     - 3.80
-     - 86.4%
+     - 3.79
+     - 3.20
+     - 84.5%
      - 0.004
 
-Idle is 14.9% of full load, against a limit of 15%, on the current layout (13.7% in release
+Idle is 12.9% of full load, against a limit of 15%, on the current layout (13.7% in release
 1.1, 14.9% in release 1.0).
 
 Open items
 ----------
 
-The current layout passed the sign-off command (run 40 of run record "The frozen outline,
-capped clock balancing and the ring manager's waiting frames"), and ``clk_rmii`` misses its
-insertion target by 15 ps, as above.
+The current layout passed the sign-off command (run 42 of run record "Learns through a flush
+of two passes, refused ring manager frames, the clk_rmii branch and the free-running
+chains"), and its starting utilization is 55.7% against the 54% target.
 The views in ``views/`` are those of the current layout.
 Release 1.1 (commit ba4de2e) is the last release (run record "Release 1.1").
 The MII inputs' minimum delay of 0 ns after ``mii_tx_clk`` at the port is a budget that the

@@ -17,18 +17,20 @@ the egress queues in the east strip, the bridges in the band between the ways an
 and the APB bridge, registers and statistics in the north centre.
 `runs/clock_nets.png` shows the routed clock nets by layer (`make clock-picture`).
 
-**Status: passes the sign-off command, with one target missed.** `signoff run` on
+**Status: passes the sign-off command, with one target over its figure.** `signoff run` on
 the current layout gave `SIGNOFF PASS` with 30 checks passed, the limits of the locked copy
-beside it, in run record "The frozen outline, capped clock balancing and the ring manager's
-waiting frames" (run 40). The layout takes the outline that the specification fixed at RTL
-freeze, and its RTL has the defects of the previous layout mended.
-`make checks` on the same build passed 28 of 29 and failed `check-clocks` on `clk_rmii`
-insertion, 3.015 ns against 3.0 ns, which `signoff/pending` lists (see "Open items").
-The run is not one uninterrupted `make signoff`: `make signoff` from a clean clone of commit
-7de26a7 (run 39) built every stage, and its ECO, views and sign-off were then redone on that
-build with the flow of commit df96e03 (`make eco`, `make handoff`, `make handoff-commit`, then
-the sign-off command and `make checks` side by side as `make signoff` runs them). The stages
-up to the final stage had the same inputs in both.
+beside it, in run record "Learns through a flush of two passes, refused ring manager frames,
+the clk_rmii branch and the free-running chains" (run 42). `make checks` on the same build
+passed all 29 targets. The starting utilization is 55.7% in the outline that the specification
+fixed at RTL freeze, against its 54% target (see "Open items").
+The run is not one uninterrupted `make signoff`: `make route` and `make eco` at commit
+a802df1 (run 41) built every stage, and run 42 took run 41's stages up to the final stage
+into a build of its own and ran `make eco` with the flow of commit 7d96a1e. Its closing and
+ports passes then ran again by hand on the func pass's database, with the commands that
+`make eco` uses, first with the closing pass's setup margin (ddd65bc), then the ports pass
+alone with its setup sizing (9ecc95b), the stage's stamp rewritten each time. The views were
+then committed (`make handoff`, `make handoff-commit`), and the sign-off command and
+`make checks` ran side by side as `make signoff` runs them.
 
 Release 1.1 (commit ba4de2e) is the last release, with *Gabbro-MRP release 1.1* as its
 notes. The current layout was not run with `--release`.
@@ -38,32 +40,32 @@ test, named in its commit.
 
 ## Targets and results
 
-Every figure is from the current layout, run 40 of run record "The frozen outline, capped
-clock balancing and the ring manager's waiting frames".
+Every figure is from the current layout, run 42 of run record "Learns through a flush of two
+passes, refused ring manager frames, the clk_rmii branch and the free-running chains".
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, slow corner (1.08 V, 125 C), 5% OCV, both modes | slack at least 0 | +0.214 ns | slack check |
-| Hold, slow and fast corners, both modes | slack at least 0 | +0.107 ns | slack check |
-| Insertion delay, `clk_core` | 2.7 ns | latest register 2.612 ns in func and 2.661 ns in shift at the slow corner | `make check-clocks` |
-| Insertion delay, divided clocks | 3.0 ns | 3.015 ns on `clk_rmii`, **missed** (pending), 2.572 ns on `clk_mii` at slow | `make check-clocks` |
-| Skew within each domain | 0.6 ns | `clk_core` with its 12 SRAM clock pins 0.566 / 0.329 / 0.227 ns (slow / typical / fast) in func and 0.574 / 0.352 / 0.240 ns in shift; divided and `pclk` at most 0.377 ns | `make check-clocks` |
-| Skew at crossing flip-flops | 0.6 ns | at most 0.353 ns to `clk_rmii` and 0.138 ns to `clk_mii` in func, 0.301 ns in shift | `make check-clocks` |
-| Clock pin slew at the typical corner | 150 ps | 67 ps at most, on every register clock pin in both modes | clocks check |
+| Setup, slow corner (1.08 V, 125 C), 5% OCV, both modes | slack at least 0 | +0.104 ns | slack check |
+| Hold, slow and fast corners, both modes | slack at least 0 | +0.115 ns | slack check |
+| Insertion delay, `clk_core` | 2.7 ns | latest register 2.622 ns in func and 2.622 ns in shift at the slow corner | `make check-clocks` |
+| Insertion delay, divided clocks | 3.0 ns | 2.847 ns on `clk_rmii` and 2.722 ns on `clk_mii` at slow | `make check-clocks` |
+| Skew within each domain | 0.6 ns | `clk_core` with its 12 SRAM clock pins 0.408 / 0.325 / 0.317 ns (slow / typical / fast) in func and 0.408 / 0.325 / 0.317 ns in shift; divided and `pclk` at most 0.309 ns | `make check-clocks` |
+| Skew at crossing flip-flops | 0.6 ns | at most 0.411 ns to `clk_rmii` and 0.192 ns to `clk_mii` in func, 0.294 ns in shift | `make check-clocks` |
+| Clock pin slew at the typical corner | 150 ps | 110 ps at most, on every register clock pin in both modes | clocks check |
 | Slew and capacitance | Liberty limits | met at every corner in both modes | electrical check |
 | Antennas | none | none | antenna check |
 | Aspect ratio | 1.4:1 | 2148.48 um by 1534.68 um (1.400) | `make floorplan` |
 | Die area | 3,300,000 um2, fixed at RTL freeze | 3,297,229 um2 | goals check |
-| Starting utilization | 54% | 54.4% in the fixed outline | `make scan` |
+| Starting utilization | 54% | 55.7% in the fixed outline, **over** by 1.7 points | `make scan` |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5, nothing on TopMetal2 | routing check, `make check-topmetal2` |
 | Static IR drop per rail | 3% | passed, fed at the chip's TopMetal2 crossings | IR check |
-| Idle standard-cell power | 15% of full load | 14.9% (4.393 of 29.408 mW) | `make check-power` |
+| Idle standard-cell power | 15% of full load | 12.9% (3.785 of 29.442 mW) | `make check-power` |
 | Line rate, three ports at once, 64-byte frames | 100% | 100% | bench `test=workload` |
 | Forwarding decision without contention | 10 cycles | 6 | bench `test=latency` |
 | Flush of the dynamic entries | 1,040 cycles | 530 | bench `test=flush` |
-| Cells, buffers and ties aside | about 31,000 | 31,225 at `QUEUE_DEPTH` 21 | size check |
+| Cells, buffers and ties aside | about 31,000 | 32,424 at `QUEUE_DEPTH` 21 | size check |
 | DRC and LVS with the kit's decks | clean | clean | DRC and LVS checks |
-| Scan chains | 8, balanced | 8 of 844 or 845 cells, 25 lockup latches | `make stitch`, `make check-scan`, `make check-scan-final` |
+| Scan chains | 8, balanced | 8 of 857 or 858 cells, 25 lockup latches | `make stitch`, `make check-scan`, `make check-scan-final` |
 | Coverage of lines and branches | 90% | 99.2% of lines, 98.4% of branches | coverage check |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, and 19 of 20 in control (default draw) | mutants check |
 
@@ -77,37 +79,38 @@ skew of `clk_core` counts its 12 SRAM clock pins.
 
 ## Open items
 
-One row stands in `signoff/pending`:
+`signoff/pending` is empty.
 
-- `make check-clocks` fails on `clk_rmii` insertion at the slow corner, 3.015 ns against
-  3.0 ns. The latest sinks are the four RMII receive registers of port A, ungated `clk_rmii`
-  sinks at the die's west edge, which their tree net reaches over about 1 mm of wire (port
-  B's, at the east edge, are at 2.958 ns). Taking out their delay buffers broke the 150 ps
-  clock pin slew limit of the sign-off command (run 39), whose insertion was not measured.
-  The cause lies
-  in the tree stage's structure for those edge registers, which this layout does not change.
-
-These pass, or no check reads them:
-
-- Thin margins: idle power at 14.9% of full load against 15%, and `clk_core` skew with its
-  SRAM clock pins at 0.574 ns in shift at the slow corner against 0.6 ns.
+- The starting utilization is 55.7% against the 54% target. The outline was fixed at RTL
+  freeze at 54%, and the mend of the learns lost in a flush of two passes (a learn queue of
+  three in the forward engine) and the rest since add about 100 scan flip-flops. The
+  floorplan and its check allow 2 points over the target, and no check fails on it.
+- Setup at the slow corner is +0.104 ns, on an SRAM read path of the frame buffer, so the
+  closing pass of the ECO repairs setup with a margin of 0.2 ns, since its rerouted nets read
+  worse once extracted.
 - A client drops a third MRP frame that arrives for one egress port before the port frees a
   high-queue descriptor, and a ring port that waits for a descriptor keeps the topology change
   frames of up to three ring changes and one test frame for the rounds meanwhile, as the
   interface specification's "Admission" states.
-- When `CTRL.ROLE` changes from client to manager while a client MRP frame for a ring port is
-  being admitted, the manager's first frame for that port can wait in the frame buffer for a
-  descriptor and hold the other port's frame behind it for up to one frame time of that port.
-  This was found by reading the RTL and was not simulated.
+- After a flush, learns that waited in the bridges are taken in turn, and not by the order in
+  which their frames ended. A bridge holds at most its own port's second learn of one flush,
+  so the rule for two ports learning one address can be broken only by second learns of the
+  same address on two ports. No bench run makes that case.
+- A flush that is requested again as soon as the last one ends, and so on, can meet more
+  learns than the queue and the bridges hold. The units document states the bound for one
+  flush of two passes.
 - With `CTRL.PORT_EN` clear on both ring ports, the manager's sequence number does not
   advance over the rounds that send nothing.
 - Mutant 94 of the control draw survives the bench. `make formal-word3` proves that the term
   can't matter (*Gabbro-MRP design review*, "Word 3 hand-over").
-- `make probes` on the current layout (`runs/probes_run_40.txt`): clock tree buffers on the
-  upper trunks see up to 0.411 ns at their inputs at the slow corner, the ECO's incremental
-  global route has no overflow, and the 365 balance buffers of the ungated branches draw
-  1.66 mW of the idle clock power. The latest `clk_rmii` registers are port A's four receive
-  registers at 3.015 ns, and port B's are at 2.958 ns.
+- `make probe-clock-power` on the current layout with the idle activity of `check-power`: the
+  498 balance buffers that no gate stops draw 1.129 mW of the idle clock power (2.205 mW on
+  run 41, before their inner stages took `sg13g2_buf_1`). The other probes of `make probes`
+  were not run on this layout (`runs/probes_run_40.txt` is from run 40).
+- On eight leaf nets, where the ECO's clock pass took the last stages out of a free-running
+  chain after the swap, an `sg13g2_buf_1` stage drives the registers. The clock pin slew at
+  the typical corner is 110 ps at `u_resets.por_core_sync_n`, against 67 ps on run 40 and the
+  limit of 150 ps.
 - Density was not checked, since the block has no fill.
 
 ## Using it
