@@ -35,6 +35,8 @@ module decision_latency #(
   input  logic             fdb_lu_hit,
   input  logic [2:0]       fdb_lu_mask,
   input  logic             fdb_learn_grant,
+  input  logic             fdb_flush_busy,
+  input  logic             fdb_flush_done,
   input  logic             fdb_ready
 );
 
@@ -117,7 +119,9 @@ module decision_latency #(
     .fdb_learn_req     (fdb_learn_req),
     .fdb_learn_address (fdb_learn_address),
     .fdb_learn_port    (fdb_learn_port),
-    .fdb_learn_grant   (fdb_learn_grant)
+    .fdb_learn_grant   (fdb_learn_grant),
+    .flush_busy        (fdb_flush_busy),
+    .flush_done        (fdb_flush_done)
   );
 
   lookup_timing #(

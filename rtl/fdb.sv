@@ -95,6 +95,7 @@ module fdb
   logic        flush_more;
   logic        flush_pending;
   logic        flush_again;
+  logic        flush_second;
 
   // static entry request
   logic        static_pending;
@@ -445,9 +446,11 @@ module fdb
     end
   end
 
-  // step the init and flush passes
+  // Step the init and flush passes. A request during the second pass joins it,
+  // because no learn is applied during a flush, so that pass already clears every
+  // entry learned before the request. A flush therefore has at most two passes.
   assign flush_last = flush_write & (pass_row == LAST_ROW);
-  assign flush_more = flush_again | flush_req;
+  assign flush_more = ~flush_second & (flush_again | flush_req);
   assign flush_busy = flush_pending | (state == STATE_FLUSH);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -455,13 +458,15 @@ module fdb
       pass_row <= '0;
       flush_pending <= 1'b0;
       flush_again <= 1'b0;
+      flush_second <= 1'b0;
       flush_done <= 1'b0;
     end else begin
       if (init_write | flush_write) begin
         pass_row <= pass_row + 9'd1;
       end
       flush_pending <= (flush_pending | (flush_req & (state != STATE_FLUSH))) & ~start_flush;
-      flush_again <= (state == STATE_FLUSH) & (flush_again | flush_req) & ~flush_last;
+      flush_again <= (state == STATE_FLUSH) & ~flush_second & (flush_again | flush_req) & ~flush_last;
+      flush_second <= (state == STATE_FLUSH) & (flush_second | (flush_last & flush_more));
       flush_done <= flush_last & ~flush_more;
     end
   end

@@ -34,7 +34,9 @@ module forward_engine
   output logic             fdb_learn_req,
   output logic [47:0]      fdb_learn_address,
   output logic [1:0]       fdb_learn_port,
-  input  logic             fdb_learn_grant
+  input  logic             fdb_learn_grant,
+  input  logic             flush_busy,
+  input  logic             flush_done
 );
 
   // lookup arbitration
@@ -61,19 +63,27 @@ module forward_engine
   logic [2:0]  port_mrp;
   logic [2:0]  tagged_high;
 
-  // learn arbitration and queue
-  localparam int LEARN_DEPTH = 3;
-  logic        learn_open;
-  logic [1:0]  learn_index;
-  logic [47:0] learn_address;
-  logic        learn_allowed;
-  logic        learn_push;
-  logic        learn_pop;
-  logic [LEARN_DEPTH-1:0]        learn_valid;
-  logic [LEARN_DEPTH-1:0][49:0]  learn_entry;
-  logic [LEARN_DEPTH-1:0]        shifted_valid;
-  logic [LEARN_DEPTH-1:0][49:0]  shifted_entry;
-  logic [LEARN_DEPTH-1:0]        learn_load;
+  // learn slots and their order
+  localparam int ORDER_DEPTH = 6;
+  logic [2:0]        learn_counted;
+  logic [2:0]        learn_take;
+  logic [1:0]        learn_index;
+  logic [2:0]        learn_allowed;
+  logic [2:0]        learn_keep;
+  logic [2:0]        slot_load;
+  logic [2:0]        slot_valid;
+  logic [2:0][47:0]  slot_address;
+  logic [ORDER_DEPTH-1:0][1:0] order_port;
+  logic [ORDER_DEPTH-1:0][1:0] order_shifted;
+  logic [2:0]        order_count;
+  logic [2:0]        order_left;
+  logic [2:0]        order_count_next;
+  logic [2:0]        held_count;
+  logic [1:0]        head;
+  logic              head_ready;
+  logic              order_push;
+  logic              order_pop;
+  logic              discard;
 
   assign blocked = {1'b0, ring_blocked};
 
@@ -181,58 +191,84 @@ module forward_engine
     end
   end
 
-  // Queue learns in the order taken. The database takes none during a flush, and a flush
-  // of two passes outlasts the gap between two frames of one port.
-  assign learn_open = ~learn_valid[LEARN_DEPTH-1] | fdb_learn_grant;
-
+  // Every port keeps its oldest waiting learn in its slot and the next one in its
+  // bridge. order_port lists the waiting learns by port in the order that they were
+  // made, and its head is the request to the database.
   fwd_arbiter u_learn_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
-    .open    (learn_open),
-    .request (learn_req),
-    .grant   (learn_ack),
+    .open    (1'b1),
+    .request (learn_req & ~learn_counted),
+    .grant   (learn_take),
     .index   (learn_index)
   );
 
-  assign learn_address = ({48{learn_ack[0]}} & learn_sa[0]) | ({48{learn_ack[1]}} & learn_sa[1]) | ({48{learn_ack[2]}} & learn_sa[2]);
-  assign learn_allowed = cfg_learn_en & |(learn_ack & cfg_port_en & ~blocked) & ~learn_address[40];
-  assign learn_push = |learn_ack & learn_allowed;
-  assign learn_pop = fdb_learn_grant;
-
-  // shift the queue on a grant, then fill the first free entry
-  always_comb begin
-    for (int i = 0; i < LEARN_DEPTH; i++) begin
-      if (learn_pop) begin
-        shifted_valid[i] = i + 1 < LEARN_DEPTH ? learn_valid[(i + 1) % LEARN_DEPTH] : 1'b0;
-        shifted_entry[i] = learn_entry[(i + 1) % LEARN_DEPTH];
-      end else begin
-        shifted_valid[i] = learn_valid[i];
-        shifted_entry[i] = learn_entry[i];
-      end
-      learn_load[i] = learn_push & ~shifted_valid[i] & (i == 0 || shifted_valid[(i + LEARN_DEPTH - 1) % LEARN_DEPTH]);
-    end
+  for (genvar p = 0; p < PORTS; p++) begin : g_learn
+    assign learn_allowed[p] = cfg_learn_en & cfg_port_en[p] & ~blocked[p] & ~learn_sa[p][40];
+    assign learn_keep[p] = learn_take[p] & learn_allowed[p];
+    assign slot_load[p] = learn_req[p] & (learn_counted[p] | learn_keep[p]) & ~slot_valid[p];
+    assign learn_ack[p] = (learn_take[p] & ~learn_allowed[p]) | slot_load[p];
   end
 
+  // count the learns made, and load a slot as soon as it is free
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      learn_valid <= '0;
-      learn_entry <= '0;
+      learn_counted <= '0;
+      slot_valid <= '0;
+      slot_address <= '0;
     end else begin
-      for (int i = 0; i < LEARN_DEPTH; i++) begin
-        learn_valid[i] <= shifted_valid[i] | learn_load[i];
-        if (learn_load[i]) begin
-          learn_entry[i] <= {learn_index, learn_address};
-        end else if (learn_pop) begin
-          learn_entry[i] <= shifted_entry[i];
+      learn_counted <= (learn_counted | learn_keep) & ~slot_load;
+      for (int p = 0; p < PORTS; p++) begin
+        if (slot_load[p]) begin
+          slot_valid[p] <= 1'b1;
+          slot_address[p] <= learn_sa[p];
+        end else if (order_pop && head == 2'(p)) begin
+          slot_valid[p] <= 1'b0;
         end
       end
     end
   end
 
-  assign fdb_learn_req = learn_valid[0];
-  assign {fdb_learn_port, fdb_learn_address} = learn_entry[0];
+  // The learns that waited through a flush are the held ones. A flush that is
+  // requested before they are applied discards them, because it would clear them,
+  // and so the waits of two flushes never add up.
+  assign head = order_port[0];
+  assign head_ready = (order_count != 3'd0) & slot_valid[head];
+  assign discard = flush_busy & (held_count != 3'd0) & head_ready;
+  assign order_push = |learn_keep;
+  assign order_pop = fdb_learn_grant | discard;
+  assign order_left = order_count - {2'b0, order_pop};
+  assign order_count_next = order_left + {2'b0, order_push};
+
+  always_comb begin
+    for (int i = 0; i < ORDER_DEPTH; i++) begin
+      order_shifted[i] = order_pop && i + 1 < ORDER_DEPTH ? order_port[(i + 1) % ORDER_DEPTH] : order_port[i];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      order_port <= '0;
+      order_count <= '0;
+      held_count <= '0;
+    end else begin
+      for (int i = 0; i < ORDER_DEPTH; i++) begin
+        order_port[i] <= order_push && order_left == 3'(i) ? learn_index : order_shifted[i];
+      end
+      order_count <= order_count_next;
+      if (flush_done) begin
+        held_count <= order_count_next;
+      end else if (order_pop && held_count != 3'd0) begin
+        held_count <= held_count - 3'd1;
+      end
+    end
+  end
+
+  assign fdb_learn_req = head_ready;
+  assign fdb_learn_address = slot_address[head];
+  assign fdb_learn_port = head;
 
   // keep the gated clock running while any register can change
-  assign en = |lu_req | |learn_req | |hdr_w3_valid | fdb_lu_req | lookup_wait | fdb_learn_req | |dec_valid | |prio_valid;
+  assign en = |lu_req | |learn_req | |hdr_w3_valid | fdb_lu_req | lookup_wait | (order_count != 3'd0) | |dec_valid | |prio_valid;
 
 endmodule

@@ -821,7 +821,9 @@ module gabbro_mrp #(
     .fdb_learn_req     (fdb_learn_req),
     .fdb_learn_address (fdb_learn_address),
     .fdb_learn_port    (fdb_learn_port),
-    .fdb_learn_grant   (fdb_learn_grant)
+    .fdb_learn_grant   (fdb_learn_grant),
+    .flush_busy        (fdb_flush_busy),
+    .flush_done        (fdb_flush_done)
   );
 
   // filtering database
