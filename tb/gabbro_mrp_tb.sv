@@ -1064,6 +1064,10 @@ module gabbro_mrp_tb;
     learn_meets_flush(1'b0, 20);
     learn_meets_flush(1'b1, 30);
     learns_through_two_passes(40);
+    learns_through_three_passes(50, PORTS);
+    learns_through_three_passes(53, 2);
+    flush_after_flush(60);
+    learn_order_in_flush(70);
 
     note("flush: client receives a topology change frame on A");
     reg_write(REG_CTRL, 32'h0000_0317);
@@ -1235,6 +1239,300 @@ module gabbro_mrp_tb;
         model.age_out(frames[i].sa());
       model.fading.delete(frames[i].sa());
     end
+  endtask
+
+  function automatic int cycles_between(realtime from, realtime to);
+    return int'((to - from) / 1ns / period_ns);
+  endfunction
+
+  function automatic string port_list(bit [2:0] mask);
+    string text;
+    text = "";
+    for (int p = 0; p < PORTS; p++)
+      if (mask[p]) begin
+        if (text != "")
+          text = {text, " and "};
+        text = {text, port_name(p)};
+      end
+    if (text == "")
+      text = "no port";
+    return text;
+  endfunction
+
+  // write FLUSH so that its access phase falls within a pclk period of a time
+  task automatic flush_write_at(realtime when, output realtime access);
+    while ($realtime < when - 1.5 * PCLK_NS * 1ns)
+      @(posedge clk_core);
+    reg_write(REG_FLUSH, 1);
+    access = u_apb.t_access;
+  endtask
+
+  // start a 64-byte frame whose last bit is at the pins up to one line clock before a time
+  task automatic frame_ending_at(int port, logic [47:0] source, realtime when, output eth_frame f);
+    int line_clock;
+    line_clock = port == PORT_H ? 4 : 2;
+    while ($realtime < when - (576 + line_clock) * period_ns * 1ns)
+      @(posedge clk_core);
+    #(1ns);
+    f = send(port, BROADCAST, source, 64);
+    f.gap = 4;
+  endtask
+
+  // Judge the probe of a learned source, then bring the model's entry in line with what the
+  // probe found.
+  function automatic void judge_probe(eth_frame probe, eth_frame learned, bit known);
+    int result;
+    string source;
+    string state;
+    source = $sformatf("%s's source %s", port_name(learned.port), mac_text(learned.sa()));
+    result = model.flooded(probe);
+    state = "known";
+    if (result == 1)
+      state = "unknown";
+    if (result < 0)
+      fail($sformatf("flush: probe of %s neither flooded nor forwarded", source));
+    else if (known && result == 1)
+      fail($sformatf("flush: %s unknown after the flush, its learn was lost", source));
+    else if (!known && result == 0)
+      fail($sformatf("flush: %s known after the second flush, it was learned before that flush", source));
+    else
+      note($sformatf("flush: %s %s after the flush", source, state));
+    if (result == 1)
+      model.age_out(learned.sa());
+    model.fading.delete(learned.sa());
+  endfunction
+
+  // A FLUSH write during the second pass of a flush joins that pass. Every port ends its
+  // first frame during the first pass, its second during the second pass before the third
+  // write, and its third about 200 cycles after FLUSH_DONE. Every source must be known.
+  task automatic learns_through_three_passes(int index, int ports);
+    eth_frame frames[$];
+    eth_frame probes[$];
+    realtime start;
+    realtime writes[3];
+    realtime done;
+    realtime pass;
+    int rises;
+    string senders;
+    senders = "A and B";
+    if (ports == PORTS)
+      senders = "A, B and H";
+    note($sformatf("flush: learns of %s during a flush of two passes that takes a third request", senders));
+    reg_write(REG_IRQ_STATUS, 32'h1F);
+    cycles(20);
+
+    // start three frames on every port at the shortest gap
+    @(posedge mii_tx_clk);
+    #(1ns);
+    start = $realtime;
+    for (int k = 0; k < 3; k++)
+      for (int p = 0; p < ports; p++) begin
+        frames.push_back(send(p, BROADCAST, station(p, index + k), 64));
+        frames[$].gap = 4;
+      end
+
+    // write FLUSH twice so that the first frames end about 25 cycles after the first write
+    rises = irq_rises;
+    u_apb.idle_cycles = 0;
+    flush_write_at(start + 552 * period_ns * 1ns, writes[0]);
+    reg_write(REG_FLUSH, 1);
+    writes[1] = u_apb.t_access;
+
+    // request a third flush during the second pass
+    flush_write_at(writes[0] + 775 * period_ns * 1ns, writes[2]);
+    u_apb.idle_cycles = 2;
+    wait_irq(rises, 3000, done);
+    quiesce(200);
+    note($sformatf("flush: writes at 0, %0d and %0d, FLUSH_DONE at %0d", cycles_between(writes[0], writes[1]),
+                   cycles_between(writes[0], writes[2]), cycles_between(writes[0], done)));
+    foreach (frames[i])
+      note($sformatf("flush: %s's frame %0d ends at %0d", port_name(frames[i].port), i / ports,
+                     cycles_between(writes[0], frames[i].t_last)));
+
+    // check that the third write and the first two frames of every port fall where planned
+    pass = writes[0] + 540 * period_ns * 1ns;
+    if (writes[2] <= pass || writes[2] >= done)
+      fail("flush: writes off their places, the third request is not made during the second pass");
+    foreach (frames[i])
+      if ((i / ports == 0 && (frames[i].t_last <= writes[0] || frames[i].t_last >= pass)) ||
+          (i / ports == 1 && (frames[i].t_last <= pass || frames[i].t_last >= writes[2])))
+        fail($sformatf("flush: %s's frame %0d off its place, its learn doesn't meet the pass",
+                       port_name(frames[i].port), i / ports));
+
+    // Enter every source in the model again, which cleared them at the third write, and
+    // probe each from the next port.
+    foreach (frames[i]) begin
+      model.learn(frames[i].sa(), frames[i].port);
+      model.fading[frames[i].sa()] = 1'b1;
+      probes.push_back(send(next_port(frames[i].port), frames[i].sa(), station(next_port(frames[i].port), 0), 64));
+    end
+    quiesce(200);
+    foreach (frames[i])
+      judge_probe(probes[i], frames[i], 1'b1);
+  endtask
+
+  // Learns that still wait when a flush starts are discarded if they already waited through
+  // the flush before it. Two flushes of two passes each run back to back. Every port ends two
+  // frames during the first flush, whose learns wait at its FLUSH_DONE, and two during the
+  // second. Only the sources of the last two frames must be known.
+  task automatic flush_after_flush(int index);
+    eth_frame frames[$];
+    eth_frame probes[$];
+    realtime start;
+    realtime writes[4];
+    realtime done[2];
+    int rises;
+    note("flush: learns of A, B and H still wait at FLUSH_DONE when the next flush starts");
+    reg_write(REG_IRQ_STATUS, 32'h1F);
+    cycles(20);
+
+    // start four frames on every port at the shortest gap
+    @(posedge mii_tx_clk);
+    #(1ns);
+    start = $realtime;
+    for (int k = 0; k < 4; k++)
+      for (int p = 0; p < PORTS; p++) begin
+        frames.push_back(send(p, BROADCAST, station(p, index + k), 64));
+        frames[$].gap = 4;
+      end
+
+    // write FLUSH twice so that the first frames end about 75 cycles after the first write
+    rises = irq_rises;
+    u_apb.idle_cycles = 0;
+    flush_write_at(start + 503 * period_ns * 1ns, writes[0]);
+    reg_write(REG_FLUSH, 1);
+    writes[1] = u_apb.t_access;
+
+    // Write FLUSH twice more as soon as irq rises, and clear FLUSH_DONE only after that.
+    // Clearing it first delays the next flush by about 20 cycles, and by then the six
+    // waiting learns have been applied.
+    wait_irq(rises, 3000, done[0]);
+    reg_write(REG_FLUSH, 1);
+    writes[2] = u_apb.t_access;
+    reg_write(REG_FLUSH, 1);
+    writes[3] = u_apb.t_access;
+    reg_write(REG_IRQ_STATUS, 32'h1F);
+    u_apb.idle_cycles = 2;
+    wait_irq(rises + 1, 3000, done[1]);
+    quiesce(200);
+    note($sformatf("flush: writes at 0 and %0d, FLUSH_DONE at %0d, writes at %0d and %0d, FLUSH_DONE at %0d",
+                   cycles_between(writes[0], writes[1]), cycles_between(writes[0], done[0]),
+                   cycles_between(writes[0], writes[2]), cycles_between(writes[0], writes[3]),
+                   cycles_between(writes[0], done[1])));
+    note($sformatf("flush: second flush written %0d cycles after the first FLUSH_DONE",
+                   cycles_between(done[0], writes[2])));
+    foreach (frames[i])
+      note($sformatf("flush: %s's frame %0d ends at %0d", port_name(frames[i].port), i / PORTS,
+                     cycles_between(writes[0], frames[i].t_last)));
+
+    // check that both flushes had two passes and the frames ended where planned
+    if (done[0] - writes[0] < 1000 * period_ns * 1ns || done[1] - writes[2] < 1000 * period_ns * 1ns)
+      fail("flush: two FLUSH writes made no second pass");
+    foreach (frames[i])
+      if ((i / PORTS < 2 && (frames[i].t_last <= writes[1] || frames[i].t_last >= done[0])) ||
+          (i / PORTS >= 2 && (frames[i].t_last <= writes[2] || frames[i].t_last >= done[1])))
+        fail($sformatf("flush: %s's frame %0d off its place, its learn doesn't meet the flush",
+                       port_name(frames[i].port), i / PORTS));
+
+    // Enter every source in the model again, which cleared them at the second flush, and
+    // probe each from the next port.
+    foreach (frames[i]) begin
+      model.learn(frames[i].sa(), frames[i].port);
+      model.fading[frames[i].sa()] = 1'b1;
+      probes.push_back(send(next_port(frames[i].port), frames[i].sa(), station(next_port(frames[i].port), 0), 64));
+    end
+    quiesce(200);
+    foreach (frames[i])
+      judge_probe(probes[i], frames[i], i / PORTS >= 2);
+  endtask
+
+  // Two ports learn one source during a flush of two passes, 120 cycles apart, behind learns
+  // of all three ports. The later learn must win for every pair of ports and either order
+  // of the learns ahead.
+  task automatic learn_order_in_flush(int index);
+    int number;
+    number = 0;
+    for (int early = 0; early < PORTS; early++)
+      for (int late = 0; late < PORTS; late++)
+        for (int reverse = 0; reverse < 2; reverse++)
+          if (early != late) begin
+            learn_order_case(number, early, late, reverse, index + number);
+            number++;
+          end
+  endtask
+
+  task automatic learn_order_case(int number, int early, int late, bit reverse, int index);
+    eth_frame first[PORTS];
+    eth_frame pair[2];
+    eth_frame probe;
+    logic [47:0] address;
+    realtime plan;
+    realtime writes[2];
+    realtime done;
+    int order[PORTS];
+    int other;
+    int rises;
+    int result;
+    string name;
+    string reached;
+    other = PORTS - early - late;
+    address = station(PORTS, index);
+    name = $sformatf("case %0d (%s then %s, first frames A, B, H)", number, port_name(early), port_name(late));
+    if (reverse)
+      name = $sformatf("case %0d (%s then %s, first frames H, B, A)", number, port_name(early), port_name(late));
+    reg_write(REG_IRQ_STATUS, 32'h1F);
+    cycles(20);
+
+    // end a frame on every port about 39, 43 and 47 cycles after the first write
+    plan = $realtime + 600 * period_ns * 1ns;
+    for (int k = 0; k < PORTS; k++) begin
+      order[k] = reverse ? PORTS - 1 - k : k;
+      frame_ending_at(order[k], station(order[k], index), plan + (39 + 4 * k) * period_ns * 1ns, first[order[k]]);
+    end
+
+    // write FLUSH twice
+    rises = irq_rises;
+    u_apb.idle_cycles = 0;
+    flush_write_at(plan, writes[0]);
+    reg_write(REG_FLUSH, 1);
+    writes[1] = u_apb.t_access;
+    u_apb.idle_cycles = 2;
+
+    // end the frames with the shared source on the two ports
+    frame_ending_at(early, address, writes[0] + 700 * period_ns * 1ns, pair[0]);
+    frame_ending_at(late, address, writes[0] + 820 * period_ns * 1ns, pair[1]);
+    wait_irq(rises, 3000, done);
+    quiesce(200);
+    note($sformatf("flush: %s, ends of A, B and H at %0d, %0d and %0d, of %s and %s at %0d and %0d, FLUSH_DONE at %0d",
+                   name, cycles_between(writes[0], first[PORT_A].t_last), cycles_between(writes[0], first[PORT_B].t_last),
+                   cycles_between(writes[0], first[PORT_H].t_last), port_name(early), port_name(late),
+                   cycles_between(writes[0], pair[0].t_last), cycles_between(writes[0], pair[1].t_last),
+                   cycles_between(writes[0], done)));
+    if (first[order[0]].t_last <= writes[1] || first[order[2]].t_last <= first[order[0]].t_last ||
+        pair[0].t_last <= first[order[2]].t_last || pair[1].t_last <= pair[0].t_last || pair[1].t_last >= done)
+      fail($sformatf("flush: %s, frames off their places, the learns don't meet the flush", name));
+
+    // probe the shared source from the third port
+    model.fading[address] = 1'b1;
+    probe = send(other, address, station(other, 0), 64);
+    quiesce(200);
+    result = model.flooded(probe);
+    reached = "an unknown set of ports";
+    if (model.probe_of.exists(probe.id))
+      reached = port_list(model.probe_of[probe.id].seen);
+    if (result == 0)
+      note($sformatf("flush: %s, source %s went to %s alone", name, mac_text(address), port_name(late)));
+    else if (result == 1)
+      fail($sformatf("flush: %s, source %s unknown after the flush, expected on %s", name, mac_text(address),
+                     port_name(late)));
+    else
+      fail($sformatf("flush: %s, frame from %s to source %s reached %s, expected %s alone", name,
+                     port_name(other), mac_text(address), reached, port_name(late)));
+    if (result == 1)
+      model.age_out(address);
+    model.fading.delete(address);
+    for (int p = 0; p < PORTS; p++)
+      model.fading.delete(first[p].sa());
   endtask
 
   // MRP_Test frame padded with random bytes to a total length
