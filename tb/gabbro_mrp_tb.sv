@@ -1353,6 +1353,8 @@ module gabbro_mrp_tb;
     pass = writes[0] + 540 * period_ns * 1ns;
     if (writes[2] <= pass || writes[2] >= done)
       fail("flush: writes off their places, the third request is not made during the second pass");
+    if (done - writes[0] > 1300 * period_ns * 1ns)
+      fail("flush: a request during the second pass made a third pass");
     foreach (frames[i])
       if ((i / ports == 0 && (frames[i].t_last <= writes[0] || frames[i].t_last >= pass)) ||
           (i / ports == 1 && (frames[i].t_last <= pass || frames[i].t_last >= writes[2])))
