@@ -755,7 +755,9 @@ Requests that meet
      - Both are applied, one after the other, in either order
    * - Learn and flush
      - A learn that waits when a flush starts, or is made while it runs, is applied after the
-       flush
+       flush.
+       A learn that has waited through one flush and still waits when the next flush starts is
+       discarded, because that flush clears every entry learned before it
    * - Static write and learn of one address
      - Both are applied in either order. The static entry stays static
    * - Lookup and learn of one address
@@ -763,7 +765,8 @@ Requests that meet
    * - Two writers enqueueing on one queue in the same cycle
      - Both are enqueued, in either order
    * - A flush requested during a flush
-     - A second full pass follows the running one. Further requests join it
+     - A request during the first pass adds a second full pass, and a request during the
+       second pass joins it. A flush has at most two passes
    * - APB write to ``IRQ_STATUS`` and a hardware event on the same bit
      - The bit stays set
    * - APB write to ``CTRL`` during a frame

@@ -132,7 +132,7 @@ port.
        length.
        The request and its address are held until taken, also while the next frame is
        received, and only the learn of a later frame replaces one that still waits.
-       The engine takes it in the next cycle unless its learn queue is full.
+       The engine takes it into the port's learn slot once the slot is free.
    * - ``learn_ack``
      - engine
      - Pulse: the request is taken. The engine checks the other learning conditions itself.
@@ -151,23 +151,33 @@ time.
 returns ``fdb_lu_hit`` and ``fdb_lu_mask`` a fixed number of cycles later.
 ``fdb_learn_req`` with ``fdb_learn_address`` and ``fdb_learn_port`` is granted by
 ``fdb_learn_grant``.
-The engine keeps the learns that it takes in a queue of three, in the order taken, and the
-head of the queue is the request to ``fdb``.
+The engine keeps each port's oldest waiting learn in a slot of its own, and the bridge holds
+the port's next learn until that slot is free.
+``order_port`` lists the waiting learns by port in the order that they were made, and the
+slot of its head is the request to ``fdb``, so two learns of one address are applied in the
+order of their frames' ends.
+Learns made in the same cycle are counted one after the other, which the interface's
+allowance of 16 cycles covers.
 Learns that are not allowed (learning off, a disabled or blocked port, a group source) are
-taken and dropped at once.
-A learn waits in its bridge only while the queue is full, and waiting bridges are taken in
-turn.
-The database starts no learn during a flush, and a flush of two passes lasts about 1,040
-cycles.
-A port's frames end at least 608 cycles apart (64 bytes and the shortest receive gap), so
-each port has at most two learns waiting by the end of such a flush, a learn that waited at
-its start included, and every port's first comes before any port's second.
-The queue therefore holds the three ports' first learns, and each bridge keeps its own
-port's second.
+dropped at once.
+
+The database starts no learn during a flush, and a flush has at most two passes, 1,024
+cycles and one more for each lookup that it lets through.
+The learns that waited through a flush are counted as held at ``flush_done``, and a flush
+that is requested before they are applied discards them.
+A learn therefore waits at most about 1,060 cycles: an operation in progress when the flush
+is requested (7 cycles), the two passes with six lookups, and its own learn after those of
+the other two ports made before it (7 cycles each).
+A port's learns are made at least 554 cycles apart (64 bytes, one preamble dibit, the SFD
+and a receive gap of 4 byte times), so no port ever has more than two learns waiting, which
+its slot and its bridge hold.
+A third learn of one port would replace the one in its bridge.
+
 ``fdb`` pulses ``learn_full`` when a row has no way left.
 
 ``flush_req`` is a pulse from the ring manager or the register file.
-``flush_busy`` is high during a pass, and ``flush_done`` pulses at the end of the last pass.
+``flush_busy`` is high from a request to the end of the last pass, and ``flush_done`` pulses
+then.
 ``static_req`` is a pulse with ``static_address``, ``static_mask`` and ``static_valid``.
 ``static_busy`` is high until it is done, and ``static_fail`` holds the result until the
 next request.
