@@ -1302,12 +1302,45 @@ module gabbro_mrp_tb;
     model.fading.delete(learned.sa());
   endfunction
 
+  // start frames with new sources on the first ports, round after round at the shortest gap
+  task automatic frames_at_gap(int index, int rounds, int ports, ref eth_frame frames[$], output realtime start);
+    @(posedge mii_tx_clk);
+    #(1ns);
+    start = $realtime;
+    for (int k = 0; k < rounds; k++)
+      for (int p = 0; p < ports; p++) begin
+        frames.push_back(send(p, BROADCAST, station(p, index + k), 64));
+        frames[$].gap = 4;
+      end
+  endtask
+
+  // write FLUSH at a time and again at once, and leave the APB master without idle cycles
+  task automatic flush_twice_at(realtime when, output realtime first, output realtime second);
+    u_apb.idle_cycles = 0;
+    flush_write_at(when, first);
+    reg_write(REG_FLUSH, 1);
+    second = u_apb.t_access;
+  endtask
+
+  // Enter the sources in the model again and probe each from the next port. The sources of
+  // the rounds from known_from on must be known, the earlier ones unknown.
+  task automatic probe_sources(ref eth_frame frames[$], input int ports, input int known_from);
+    eth_frame probes[$];
+    foreach (frames[i]) begin
+      model.learn(frames[i].sa(), frames[i].port);
+      model.fading[frames[i].sa()] = 1'b1;
+      probes.push_back(send(next_port(frames[i].port), frames[i].sa(), station(next_port(frames[i].port), 0), 64));
+    end
+    quiesce(200);
+    foreach (frames[i])
+      judge_probe(probes[i], frames[i], i / ports >= known_from);
+  endtask
+
   // A FLUSH write during the second pass of a flush joins that pass. Every port ends its
   // first frame during the first pass, its second during the second pass before the third
   // write, and its third about 200 cycles after FLUSH_DONE. Every source must be known.
   task automatic learns_through_three_passes(int index, int ports);
     eth_frame frames[$];
-    eth_frame probes[$];
     realtime start;
     realtime writes[3];
     realtime done;
@@ -1321,22 +1354,11 @@ module gabbro_mrp_tb;
     reg_write(REG_IRQ_STATUS, 32'h1F);
     cycles(20);
 
-    // start three frames on every port at the shortest gap
-    @(posedge mii_tx_clk);
-    #(1ns);
-    start = $realtime;
-    for (int k = 0; k < 3; k++)
-      for (int p = 0; p < ports; p++) begin
-        frames.push_back(send(p, BROADCAST, station(p, index + k), 64));
-        frames[$].gap = 4;
-      end
-
-    // write FLUSH twice so that the first frames end about 25 cycles after the first write
+    // start three frames on every port, and write FLUSH twice so that the first frames end
+    // about 25 cycles after the first write
+    frames_at_gap(index, 3, ports, frames, start);
     rises = irq_rises;
-    u_apb.idle_cycles = 0;
-    flush_write_at(start + 552 * period_ns * 1ns, writes[0]);
-    reg_write(REG_FLUSH, 1);
-    writes[1] = u_apb.t_access;
+    flush_twice_at(start + 552 * period_ns * 1ns, writes[0], writes[1]);
 
     // request a third flush during the second pass
     flush_write_at(writes[0] + 775 * period_ns * 1ns, writes[2]);
@@ -1361,16 +1383,8 @@ module gabbro_mrp_tb;
         fail($sformatf("flush: %s's frame %0d off its place, its learn doesn't meet the pass",
                        port_name(frames[i].port), i / ports));
 
-    // Enter every source in the model again, which cleared them at the third write, and
-    // probe each from the next port.
-    foreach (frames[i]) begin
-      model.learn(frames[i].sa(), frames[i].port);
-      model.fading[frames[i].sa()] = 1'b1;
-      probes.push_back(send(next_port(frames[i].port), frames[i].sa(), station(next_port(frames[i].port), 0), 64));
-    end
-    quiesce(200);
-    foreach (frames[i])
-      judge_probe(probes[i], frames[i], 1'b1);
+    // the model cleared every source at the third write
+    probe_sources(frames, ports, 0);
   endtask
 
   // Learns that still wait when a flush starts are discarded if they already waited through
@@ -1379,7 +1393,6 @@ module gabbro_mrp_tb;
   // second. Only the sources of the last two frames must be known.
   task automatic flush_after_flush(int index);
     eth_frame frames[$];
-    eth_frame probes[$];
     realtime start;
     realtime writes[4];
     realtime done[2];
@@ -1388,22 +1401,11 @@ module gabbro_mrp_tb;
     reg_write(REG_IRQ_STATUS, 32'h1F);
     cycles(20);
 
-    // start four frames on every port at the shortest gap
-    @(posedge mii_tx_clk);
-    #(1ns);
-    start = $realtime;
-    for (int k = 0; k < 4; k++)
-      for (int p = 0; p < PORTS; p++) begin
-        frames.push_back(send(p, BROADCAST, station(p, index + k), 64));
-        frames[$].gap = 4;
-      end
-
-    // write FLUSH twice so that the first frames end about 75 cycles after the first write
+    // start four frames on every port, and write FLUSH twice so that the first frames end
+    // about 75 cycles after the first write
+    frames_at_gap(index, 4, PORTS, frames, start);
     rises = irq_rises;
-    u_apb.idle_cycles = 0;
-    flush_write_at(start + 503 * period_ns * 1ns, writes[0]);
-    reg_write(REG_FLUSH, 1);
-    writes[1] = u_apb.t_access;
+    flush_twice_at(start + 503 * period_ns * 1ns, writes[0], writes[1]);
 
     // Write FLUSH twice more as soon as irq rises, and clear FLUSH_DONE only after that.
     // Clearing it first delays the next flush by about 20 cycles, and by then the six
@@ -1436,16 +1438,8 @@ module gabbro_mrp_tb;
         fail($sformatf("flush: %s's frame %0d off its place, its learn doesn't meet the flush",
                        port_name(frames[i].port), i / PORTS));
 
-    // Enter every source in the model again, which cleared them at the second flush, and
-    // probe each from the next port.
-    foreach (frames[i]) begin
-      model.learn(frames[i].sa(), frames[i].port);
-      model.fading[frames[i].sa()] = 1'b1;
-      probes.push_back(send(next_port(frames[i].port), frames[i].sa(), station(next_port(frames[i].port), 0), 64));
-    end
-    quiesce(200);
-    foreach (frames[i])
-      judge_probe(probes[i], frames[i], i / PORTS >= 2);
+    // the model cleared every source at the second flush
+    probe_sources(frames, PORTS, 2);
   endtask
 
   // Two ports learn one source during a flush of two passes, 120 cycles apart, behind learns
@@ -1494,10 +1488,7 @@ module gabbro_mrp_tb;
 
     // write FLUSH twice
     rises = irq_rises;
-    u_apb.idle_cycles = 0;
-    flush_write_at(plan, writes[0]);
-    reg_write(REG_FLUSH, 1);
-    writes[1] = u_apb.t_access;
+    flush_twice_at(plan, writes[0], writes[1]);
     u_apb.idle_cycles = 2;
 
     // end the frames with the shared source on the two ports
