@@ -82,7 +82,8 @@ proc pad_branch {name clock_pin average target {gate NULL}} {
   if {abs($miss) <= $balance_tolerance / 2 || $count == 0} {
     return 0
   }
-  # Buffers come off the chain where it is: behind the gate if any part of it is.
+  # Buffers come off the chain where it is: behind the gate if any part of it is,
+  # then ahead of it once nothing is left behind.
   if {$gate eq "NULL"} {
     set behind 0
   } elseif {$miss > 0} {
@@ -93,7 +94,20 @@ proc pad_branch {name clock_pin average target {gate NULL}} {
   lassign [[$clock_pin getInst] getLocation] x y
   set prefix clock_branch_eco_[regsub -all {[^A-Za-z0-9]+} $name _]
   set done 0
+  set done_behind 0
   for {set i 0} {$i < $count} {incr i} {
+    # find the chain's next buffer behind the gate
+    if {$behind && $miss < 0} {
+      set loads [list]
+      foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1 || ![string match clock_branch_* [[[lindex $loads 0] getInst] getName]]} {
+        set behind 0
+      }
+    }
     if {$behind} {
       # The gate drives the chain, and the chain's last buffer the branch
       set output [$gate findITerm GCLK]
@@ -106,15 +120,6 @@ proc pad_branch {name clock_pin average target {gate NULL}} {
         chain_buffer ${prefix}_$i $x $y $head $net
         lappend rewired $net
       } else {
-        set loads [list]
-        foreach iterm [$net getITerms] {
-          if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-          }
-        }
-        if {[llength $loads] != 1 || ![string match clock_branch_* [[[lindex $loads 0] getInst] getName]]} {
-          break
-        }
         set buffer [[lindex $loads 0] getInst]
         set downstream [[$buffer findITerm X] getNet]
         odb::dbInst_destroy $buffer
@@ -124,6 +129,7 @@ proc pad_branch {name clock_pin average target {gate NULL}} {
         lappend rewired $downstream
       }
       incr done
+      incr done_behind
       continue
     }
     set net [$clock_pin getNet]
@@ -149,8 +155,15 @@ proc pad_branch {name clock_pin average target {gate NULL}} {
     }
     incr done
   }
+  if {$done_behind > 0 && $done_behind < $done} {
+    set where "behind the gate and [expr {$done - $done_behind}] ahead"
+  } elseif {$behind || $done_behind > 0} {
+    set where "behind the gate"
+  } else {
+    set where ahead
+  }
   puts [format "Branch %s: mean %.3f ns, target %.3f ns, %s %d buffers %s" $name $average \
-    $target [expr {$miss > 0 ? "added" : "removed"}] $done [expr {$behind ? "behind the gate" : "ahead"}]]
+    $target [expr {$miss > 0 ? "added" : "removed"}] [expr {$done_behind > 0 ? $done_behind : $done}] $where]
   return $done
 }
 
