@@ -137,30 +137,30 @@ The targets are 2.7 ns for ``clk_core`` and 3.0 ns for the divided clocks
      - Typical (1.2 V, 25 C)
      - Fast (1.32 V, -40 C)
    * - ``clk_core``, from ``clk_core``
-     - 6,139 registers
-     - 2.214 to 2.622
-     - 1.381 to 1.706
-     - 0.896 to 1.213
+     - 6,155 registers
+     - 2.189 to 2.622
+     - 1.395 to 1.818
+     - 0.931 to 1.333
    * - ``clk_core``, from ``clk_core``
      - 12 SRAM clock pins
-     - 2.299 to 2.543
-     - 1.490 to 1.667
-     - 1.022 to 1.164
+     - 2.202 to 2.403
+     - 1.394 to 1.668
+     - 0.941 to 1.215
    * - ``clk_rmii``, from ``clk_core``
      - 432 registers
-     - 2.684 to 2.847
-     - 1.700 to 1.804
-     - 1.139 to 1.224
+     - 2.716 to 2.894
+     - 1.724 to 1.867
+     - 1.163 to 1.275
    * - ``clk_mii``, from ``clk_core``
      - 222 registers
-     - 2.413 to 2.722
-     - 1.552 to 1.719
-     - 1.056 to 1.171
+     - 2.428 to 2.603
+     - 1.551 to 1.642
+     - 1.050 to 1.115
    * - ``pclk``, from ``pclk``
      - 89 registers
-     - 1.301 to 1.421
-     - 0.829 to 0.885
-     - 0.556 to 0.596
+     - 1.395 to 1.529
+     - 0.879 to 0.949
+     - 0.582 to 0.634
 
 Every domain meets its target at every corner.
 
@@ -332,10 +332,9 @@ It leaves out:
 ``make handoff-compare`` times the block with its parasitics in one session and the abstract
 with the model in another, at each corner, and fails when a port differs by more than 50 ps,
 the hold uncertainty of the ``func`` mode.
-On the current layout the largest difference of one port was 30 ps at the slow corner
-(clock to output at ``rmii_b_txd[1]``), 12 ps at the typical corner (clock to output at
-``apb_prdata[1]``) and 11 ps at the fast corner (scan clock to output at ``scan_out[0]``), the
-model being later each time.
+On the current layout the largest difference of one port was 26 ps at the slow corner
+(clock to output at ``rmii_b_tx_en``), 14 ps at the typical corner and 19 ps at the fast
+corner (clock to output at ``rmii_b_txd[1]``), the model being later each time.
 
 Power
 -----
@@ -359,26 +358,26 @@ clock gates, the scan clock multiplexers and the switching of the clock nets.
      - SRAMs (mW)
    * - Full load (``test=workload``)
      - 81,855 to 1,634,175 (155,232 cycles)
-     - 29.44
-     - 16.75
-     - 56.9%
+     - 29.50
+     - 16.84
+     - 57.1%
      - 0.076
    * - Idle (``test=idle``)
      - 921,335 to 2,921,335 (200,000 cycles)
-     - 3.79
-     - 3.20
+     - 3.85
+     - 3.26
      - 84.5%
      - 0.004
 
-Idle is 12.9% of full load, against a limit of 15%, on the current layout (13.7% in release
+Idle is 13.1% of full load, against a limit of 15%, on the current layout (13.7% in release
 1.1, 14.9% in release 1.0).
 
 Open items
 ----------
 
-The current layout passed the sign-off command (run 42 of run record "Learns through a flush
-of two passes, refused ring manager frames, the clk_rmii branch and the free-running
-chains"), and its starting utilization is 55.7% against the 54% target.
+The current layout passed the sign-off command (run 44 of run record "Learns through a flush
+of three passes, two learns of one address during a flush, and the statistics branch"), and
+its starting utilization is 55.5% against the 54% target.
 The views in ``views/`` are those of the current layout.
 Release 1.1 (commit ba4de2e) is the last release (run record "Release 1.1").
 The MII inputs' minimum delay of 0 ns after ``mii_tx_clk`` at the port is a budget that the

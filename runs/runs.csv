@@ -41,3 +41,5 @@ run,record,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 40,24_outline_and_insertion.rst,signoff,0.214,0.000,0.107,0,0,878652,make eco at df96e03 on the stages of run 39 with the views of d6822b0: SIGNOFF PASS with 30 passed and lock passing; make checks 28 of 29 beside it with check-clocks failing on clk_rmii insertion 3.015 ns against 3.0; clk_core 2.612 ns (2.661 in shift); idle power 14.9% of full load
 41,25_learn_queue_and_chains.rst,signoff,0.039,0.000,0.116,0,0,906302,make route and make eco at a802df1 (RTL with the learn queue of three and the withdrawn ring manager request): SIGNOFF PASS with 30 passed; make checks failed check-power (idle 15.9% of full load) and check-clocks (shift insertion 2.748 ns at the host MAC's receive registers); clk_rmii 2.844 ns
 42,25_learn_queue_and_chains.rst,signoff,0.104,0.000,0.115,0,0,904065,make eco at 7d96a1e on the stages of run 41 (func pass again at 4 threads after the router stopped at 8) then the closing and ports passes again by hand with ddd65bc and the ports pass with 9ecc95b; views of 840be66: SIGNOFF PASS with 30 passed and lock passing; idle power 12.9% of full load; make checks 29 of 29
+43,26_learn_slots_and_passes.rst,signoff,0.237,0.000,0.104,0,0,896803,make eco THREADS=8 from an empty build at 06ead26 (learn slots per port and flushes of at most two passes); views of f9c00b6: SIGNOFF PASS with 30 passed; make checks 28 of 29 with check-clocks failing on clk_core insertion 2.750 ns in func and shift at the statistics registers behind u_gate_stats.u_cell_2; idle power 13.1% of full load
+44,26_learn_slots_and_passes.rst,signoff,0.380,0.000,0.104,0,0,896750,make eco THREADS=8 at 4c5a11f on the stages of run 43 (the ECO clock pass takes buffers ahead of a late gate); views of e7cb4ba: SIGNOFF PASS with 30 passed and lock passing; make checks 29 of 29; clk_core insertion 2.622 ns; idle power 13.1% of full load
