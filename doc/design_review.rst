@@ -120,7 +120,7 @@ An item marked open has not been run yet.
      - moderate
      - The trigger is the last bit of a topology change frame with a good FCS, or the APB
        write. The flush itself takes about 520 cycles.
-     - Bench run ``test=flush``: 525 cycles from the APB write and 530 from the topology
+     - Bench run ``test=flush``: 525 cycles from the APB write and 532 from the topology
        change frame.
    * - S1
      - Ordinary frames admitted without enough free cells run out of cells part way, are cut
